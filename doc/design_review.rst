@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each fault that was shown is listed
+with its severity, the change made and the test or run that covers it. A
+second reading of the plan added the cases S1 to S3. The status column says
+whether the covering test or run exists and passes on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Two back-to-back 8x8x3 products drained by rows, maximum and sum. The
+       first product holds the whole drain buffer until its sum leaves, so the
+       second merge waits and its sum arrives 38 or more cycles after its last
+       write, against 30.
+     - high
+     - A last operand leaves the input buffer only once the previous
+       product's drain has been taken, so every wait falls before the last
+       write (specification, Intake rule).
+     - bench run ``test=short``: back-to-back products of 1 to 3 operands
+       with every drain kind, asserting a column latency of at most 30 and
+       printing ``column_latency_cycles``
+   * - R2
+     - A columns-only product, a mode packet and an 8x8x3 rows product: the
+       second product's rows 6 and 7 and the first product's column results
+       claim the south-row chain register in the same cycles, and a second
+       columns-only product overwrites the pair value still in use.
+     - high
+     - The same intake rule keeps two drains from meeting in the array.
+     - bench run ``test=short`` with alternating drain modes, every beat
+       checked against the model
+   * - R3
+     - st_error and the drain-credit state sit behind clock gates whose
+       enable is low during reset, so the synchronous clear never loads.
+     - medium
+     - A clock gate in front of reset state is opened while its reset is
+       asserted.
+     - four-state reset simulation with no control output unknown after
+       reset, and bench run ``test=reset``
+   * - R4
+     - A reset of 1 to 3 cycles during a row drain lets beats from column 0,
+       or beats that cross the reset wave, reach the strip after its reset
+       ends. op_ready also opened while column 3 was still in reset.
+     - medium
+     - Minimum reset length of 16 cycles, drain valid bits cleared in every
+       tile under reset, and op_ready held low until the wave has left
+       column 3.
+     - bench run ``test=reset``: reset at the minimum length in mid-operand
+       and mid-drain from a random start, with an access in the first cycle
+       that op_ready is high
+   * - R5
+     - At LANES_PER_TILE = 2, rotating B by an element pair gives columns 0
+       to 3 the elements b0, b2, b0, b2, and a throughput figure fixed at 64
+       products a cycle reports a false pass.
+     - medium
+     - B rotates by LANES_PER_TILE/2 elements and the figure counts
+       16 x LANES_PER_TILE products a cycle.
+     - bench and throughput figure at the built value, and a synthesis of
+       the other legal value that passes the bench
+   * - R6
+     - op_ready and dr_data appeared to miss their 610 ps and 555 ps output
+       delays, with the port registers about 440 ps into the clock tree.
+     - none
+     - Port budgets count from the mean clock arrival at the top's
+       registers, so the insertion delay cancels. The insertion delay is
+       stated in the integration notes.
+     - sign-off slack and clocks at the top, and the flat timing report
+   * - R7
+     - The tile's input hold budget allowed 40 ps of neighbour skew, but two
+       tiles' edge registers can be 50 ps apart and 5% OCV adds about 20 ps
+       at FF. Hold on u_tile_1_1 to u_tile_1_2 was about 30 ps short.
+     - high
+     - The tile's input hold budget covers about 80 ps of skew and is padded
+       inside the tile.
+     - flat timing across the hierarchy, hold at SS and FF on every
+       tile-to-tile and tile-to-strip path
+   * - R8
+     - An 85 um tile with 6 um channels gives a 91 um pitch, off the
+       8.64 um and 1.728 um grid on which facing pins share a track.
+     - medium
+     - The pitch is snapped to the grid (for example an 80.46 um tile with a
+       5.94 um channel, 86.4 um pitch).
+     - floorplan rules check in CI, and the neighbour-net measurement on the
+       routed top
+   * - R9
+     - The accumulate loop was given about 2.9 ns of logic. With the scan
+       flip-flop's delays, uncertainty and derate, three stages leave about
+       2.6 ns, of which the bank select takes about 70 ps.
+     - medium
+     - About 875 ps of logic per stage, with the split of E1 to E3 stated,
+       LVT with SLVT only where needed.
+     - placed timing of the tile at SS with scan flip-flops, clock gates,
+       derate and uncertainty
+   * - S1
+     - Every M7 wire of the top runs next to a reserved track that will carry
+       an L2 request wire at minimum spacing. Extraction sees empty tracks,
+       so the coupling onto the strip's vertical buses and any M7 clock wire
+       is missing from sign-off.
+     - medium
+     - No clock wire of the top is routed on M7. The top is extracted and
+       timed a second time with every reserved M7 track filled by a
+       switching wire.
+     - flat timing with filled M7 tracks (part of the routed top; not built
+       yet)
+   * - S2
+     - An accumulator at 2^-126 plus the product 2^-80 x -2^-80 gives an
+       exact sum just below 2^-126 that rounds up to 2^-126 with generator
+       bits 0x8000. Flushing before rounding returns zero, flushing after
+       returns 2^-126.
+     - medium
+     - The flush is decided on the rounded value (specification, Number
+       formats), in the RTL and the model.
+     - directed case in tests/cases and bench run ``test=special``
+   * - S3
+     - The tile's supply pins are its whole M6 straps. A tile IR-drop run
+       that feeds the straps along their length misses the drop along M6
+       between the top's via stacks, which neither level then counts.
+     - medium
+     - The via-stack positions over the tile are fixed in the specification
+       and the tile's IR-drop run is fed only at those points on M6.
+     - tile sign-off ir with power sources at the via stacks (routed tile;
+       not built yet)

@@ -1,0 +1,157 @@
+Mortar-MXU interface
+====================
+
+The unit is driven by the core's vector unit through an operation stream and
+returns results through a drain stream. Both are valid/ready streams of 256
+data bits on ``mx_clk``. The core owns every clock crossing.
+
+Ports
+-----
+
+========== ===== ======= ===============================================================
+port       dir   width   meaning
+========== ===== ======= ===============================================================
+mx_clk     in    1       the only functional clock, 1.111 ns
+mx_rst_n   in    1       synchronous reset, active low
+op_valid   in    1       an operation beat is offered
+op_type    in    3       beat type (table below)
+op_data    in    256     operands or packet content
+op_ready   out   1       the unit takes a beat offered in this cycle
+dr_valid   out   1       a drain beat is offered
+dr_kind    out   2       0 row, 1 column maximum, 2 column sum
+dr_index   out   3       row index for kind 0, else 0
+dr_data    out   256     eight FP32 values, value n in bits 32n+31 to 32n
+dr_ready   in    1       the core takes the drain beat offered in this cycle
+st_busy    out   1       a product or a drain is in progress
+st_error   out   1       a reserved beat type was accepted since reset
+scan_en    in    1       scan shift enable, 0 in functional mode
+scan_in    in    6       scan chain inputs
+scan_out   out   6       scan chain outputs
+========== ===== ======= ===============================================================
+
+Every output is driven by a register. A transfer takes place at a rising edge
+of ``mx_clk`` at which valid, ready and ``mx_rst_n`` are all high. A valid beat
+that is not taken must be held unchanged by its sender until it is taken.
+
+Operation beats
+---------------
+
+======== ============== ===========================================================
+op_type  beat           effect
+======== ============== ===========================================================
+000      operand        adds a x b into the accumulators of the open product
+001      first operand  opens a product, then adds as above
+010      last operand   adds as above, then closes the product and starts its drain
+011      first and last a product of one operand
+100      seed packet    loads every lane's generator
+101      mode packet    sets the drain selection
+110, 111 reserved       sets st_error, otherwise ignored
+======== ============== ===========================================================
+
+An operand beat carries a[i] in ``op_data[16i+15:16i]`` and b[j] in
+``op_data[16j+143:16j+128]``, for i and j from 0 to 7, as BF16 values.
+
+A seed packet gives lane (i, j) the seed {``op_data[16i+15:16i]``,
+``op_data[16j+143:16j+128]``}. A zero seed is replaced by ``0x2545F491``.
+
+A mode packet sets the drain selection from ``op_data[2:0]``: bit 0 rows, bit 1
+column maximum, bit 2 column sum. The other bits are ignored. After reset the
+selection is rows only (``001``). A product takes the selection that is in
+force when its last operand is accepted. A product whose selection is zero
+returns nothing.
+
+Drain beats
+-----------
+
+At the end of a product the unit offers, in this order, the beats that its
+selection names:
+
+========= ========= ========= ====================================================
+kind      dr_kind   dr_index  dr_data, value n
+========= ========= ========= ====================================================
+row i     0         i         C[i][n], for i from 0 to 7 in order
+maximum   1         0         the column maximum of column n
+sum       2         0         the column sum of column n
+========= ========= ========= ====================================================
+
+The values and their rounding are given in the specification (Mortar-MXU
+specification, sections Lane arithmetic and Column results). The drain of a
+product starts no earlier than its own merge and never before every beat of
+the previous product has been taken.
+
+Timing at the ports
+-------------------
+
+op_ready is a register. It is low while the unit's two-entry input buffer holds
+two beats, so a sender that sees op_ready high can offer one beat in that
+cycle and have it taken.
+
+A beat is taken into the input buffer at once and leaves it in order, one a
+cycle, when the intake rule allows:
+
+* After a last operand leaves the buffer, no beat leaves it for six cycles
+  (the merge uses the lanes' adders).
+* A last operand leaves the buffer only once every drain beat of the previous
+  product has been taken at the drain port.
+
+An operand that leaves the buffer at edge X is written into the accumulators
+of tile column 3 at edge X + 10. In steady operation, with the buffer empty, a
+beat taken at edge A leaves at A + 1. The column sum beat (or the column
+maximum where the sum is not selected) of a product is offered at most 30
+cycles after the last accumulator write of that product when dr_ready is high.
+
+With dr_ready high the row beats follow each other in consecutive cycles.
+dr_ready may stay low for any time. The unit then holds the drain beat that it
+offers, and holds every later last operand in the input buffer, so that no
+result is lost.
+
+Status
+------
+
+st_busy is high from the cycle after a first operand is accepted until the
+cycle after the last beat of that product's drain is taken (or, for a product
+that selects no drain, the cycle after its last operand is accepted), and
+while any later product is open or draining.
+
+st_error rises in the cycle after a reserved beat is accepted and stays high
+until reset.
+
+Requests that meet
+------------------
+
+=================================================== ==========================================================
+case                                                outcome
+=================================================== ==========================================================
+mode packet between a product's first and last      applies to that product if accepted before its last
+mode packet while a drain is in flight              the drain in flight keeps its selection
+seed packet in the middle of a product              operands accepted after it use the new sequence
+operand marked first while a product is open        closes nothing, restarts the banks at +0 (the old
+                                                    product is dropped without a drain)
+operand not marked first after reset                adds into banks of unknown content
+last operand while the previous drain is held       waits in the input buffer, op_ready falls
+reserved type                                       taken, sets st_error, no other effect
+dr_ready low for a long time                        the drain and later last operands wait, nothing is lost
+reset during any transfer                           the transfer is not taken, see Reset
+=================================================== ==========================================================
+
+Reset
+-----
+
+``mx_rst_n`` is synchronous. It must be held low for at least 16 cycles.
+From the second rising edge at which it is low, op_ready, dr_valid, st_busy
+and st_error are low and stay low for the rest of the reset. No transfer takes
+place at an edge where ``mx_rst_n`` is low.
+
+After the first rising edge at which ``mx_rst_n`` is high again, op_ready
+rises within 8 cycles, once the reset has left the last tile column. The first
+beat may be offered in the cycle in which op_ready is first high. The drain
+selection is rows only, every generator holds ``0x2545F491``, no product is
+open and no drain is pending. Beats in flight when the reset began are
+dropped and produce no drain beat.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high and ``mx_clk`` runs at 10 ns. Chains 0 to 3
+run from ``scan_in[R]`` east through tile row R and back west to
+``scan_out[R]``. Chains 4 and 5 run through the strip.

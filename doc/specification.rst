@@ -1,0 +1,443 @@
+Mortar-MXU specification
+========================
+
+Mortar-MXU is the BF16 outer-product matrix unit of one core. In every cycle of
+``mx_clk`` it takes an eight-element BF16 column of A and an eight-element BF16
+row of B, forms their 64 products exactly and adds each product into its own
+element of an 8x8 FP32 accumulator with stochastic rounding. An 8x8xk product
+therefore takes k cycles of operands. At the end of a product the unit merges
+its accumulator banks and returns the result through the drain port as eight
+rows, the column maxima and the column sums, as the mode register selects.
+
+The block is hardened on ASAP7 at 900 MHz (1.111 ns) at the SS corner (0.63 V,
+100 C). It is a 4x4 array of one hardened tile, ``mxu_tile``, and a control
+strip, ``mxu_strip``, which is placed as standard cells of the top level,
+``mxu``, along the west edge and carries every port.
+
+Number formats
+--------------
+
+BF16 has a sign bit, an 8-bit biased exponent (bias 127) and 7 fraction bits.
+FP32 has a sign bit, an 8-bit biased exponent and 23 fraction bits. The unit
+keeps only zeros, normal numbers, infinities and NaN.
+
+* A BF16 or FP32 input with a zero exponent field is read as a zero of its own
+  sign, whatever its fraction (subnormal inputs are flushed).
+* A NaN input is any value with an all-ones exponent and a nonzero fraction. Its
+  sign and payload are ignored.
+* Every NaN that the unit produces is ``0x7FC00000``.
+* A result whose magnitude after rounding is below ``2^-126`` is flushed to a
+  zero that keeps the sign of the exact result. The decision is taken on the
+  rounded value, so a result just below ``2^-126`` that rounds up to ``2^-126``
+  is kept.
+
+Lane arithmetic
+---------------
+
+Lane (i, j) holds element C[i][j]. Lanes are numbered with i (the A element,
+row) and j (the B element, column) from 0 to 7.
+
+Multiply
+~~~~~~~~
+
+The product p = a[i] x b[j] is exact. Two normal BF16 values give an 8-bit by
+8-bit significand product of 16 bits with an unbounded exponent, which is kept
+as is and never rounded or flushed on its own. Special cases, in order:
+
+#. Either operand NaN, or zero times infinity: p is NaN.
+#. Either operand infinite: p is infinity with the sign sa xor sb.
+#. Either operand zero: p is zero with the sign sa xor sb.
+
+Accumulate with stochastic rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accumulate adds p into accumulator bank c (an FP32 value) and returns
+SR(c + p). Special cases come first:
+
+#. Either operand NaN, or infinities of opposite signs: NaN.
+#. Either operand infinite: that infinity.
+#. Both operands zero: a zero that is negative only when both are negative.
+
+Otherwise let S = c + p be the exact sum, a real number.
+
+* If S = 0 the result is +0.
+* Else write \|S\| = 2^e x 1.f exactly, with f an infinite binary fraction. T is
+  \|S\| with its significand cut to 24 bits (23 fraction bits). The window W is
+  the next 16 bits of f below the cut, read as an unsigned integer, so that
+  W = floor((\|S\| - T) x 2^(23 - e) x 2^16). Bits of f below the window do not
+  change W. Note that on an effective subtraction the window can depend on
+  bits far below the smaller operand's significand through the borrow, so an
+  implementation must keep a sticky bit of the bits that alignment shifts out.
+* The lane's generator value g gives G = g[15:0]. If W + G >= 2^16 the magnitude
+  rounds up to T + 2^(e - 23), which can carry into the exponent. Otherwise it is
+  T.
+* If the rounded magnitude is 2^128 or more the result is infinity with the sign
+  of S. If it is below 2^-126 the result is a zero with the sign of S.
+  Otherwise it is the FP32 value with the sign of S.
+
+Round to nearest even
+~~~~~~~~~~~~~~~~~~~~~
+
+RNE(x + y) of two FP32 values uses the same special cases and the same exact
+sum, and rounds \|S\| to 24 bits to nearest with ties to even. Overflow gives
+infinity and a rounded magnitude below 2^-126 gives a zero of the sign of S,
+as above. x + (-x) is +0.
+
+Generator
+~~~~~~~~~
+
+Each lane has a 32-bit xorshift generator. One step is::
+
+    x = x ^ (x << 13)
+    x = x ^ (x >> 17)
+    x = x ^ (x << 5)
+
+on 32 bits. Each accumulate uses the lane's current value g and then steps the
+generator once. The merge and the column path never step it. A reset sets every
+generator to ``0x2545F491``. A seed packet sets lane (i, j) to
+{a[i], b[j]} of that packet (a[i] in the upper 16 bits), or to ``0x2545F491``
+where that value is zero. A seed takes effect in stream order: operands accepted
+before the seed packet use the old sequence, operands accepted after it use the
+new one.
+
+Banks and merge
+~~~~~~~~~~~~~~~
+
+A product is the run of operands from one marked first to the next one marked
+last. Operand k of a product (k from 0) adds into bank k mod 3. The three banks
+start at +0 at operand 0, so every operand is an accumulate, and banks that a
+short product (k below 3) never uses stay +0.
+
+At the last operand the lane merges its banks into its result::
+
+    C[i][j] = RNE( RNE(bank0 + bank1) + bank2 )
+
+Operands that arrive before any first operand after reset add into banks of
+unknown content, and the drain of such a product returns unknown data.
+
+Column results
+~~~~~~~~~~~~~~
+
+The column maximum of column j is the largest of C[0][j] to C[7][j], where
+-0 is below +0 and any NaN gives ``0x7FC00000``. The order of evaluation does
+not change it.
+
+The column sum of column j is evaluated in this order::
+
+    pair[r] = RNE( C[2r][j] + C[2r+1][j] )            r = 0 .. 3
+    sum     = RNE( RNE( RNE(pair[0] + pair[1]) + pair[2]) + pair[3] )
+
+Row 0 (tile row 0) is the far row from the drain, in the north.
+
+Interfaces
+----------
+
+The unit has one clock, ``mx_clk``, and a synchronous active-low reset,
+``mx_rst_n``. All other inputs are sampled and all outputs are driven by
+registers on the rising edge of ``mx_clk``. The port list, the packet formats
+and what a user sees at the ports are given in the interface manual
+(Mortar-MXU interface, section Ports).
+
+Array and pipeline
+------------------
+
+Sizing
+~~~~~~
+
+``LANES_PER_TILE`` in ``mxu_pkg`` sets the array. At 4 (the built value) each
+tile holds a 2x2 block of lanes and the array is 8x8. At 2 each tile holds a
+2x1 block, the array is 8x4 and B has four elements. Tile (R, C) holds lanes
+i = 2R, 2R+1 and j = C x LANES_PER_TILE/2 + n for n below LANES_PER_TILE/2.
+The value 3 gives no array of identical tiles. The tile is instantiated with
+no parameter override.
+
+Stages
+~~~~~~
+
+Times are counted in rising edges of ``mx_clk``. A beat accepted at edge A
+is held in S0 and normally leaves it at edge A + 1.
+
+====== ================================ ==============================================
+stage  where                            content
+====== ================================ ==============================================
+S0     strip, at the pins               port register with a two-entry skid buffer
+S1     strip                            decode, mode register, sequencer, intake rule
+S2     strip, beside each tile row      row staging of the A pair, B and control
+T0     tile (R, C), C cycles after C=0  west input registers, east forward registers
+M1, M2 tile                             exact multiply
+E1     tile                             bank select, alignment
+E2     tile                             add, leading-one detection
+E3     tile                             normalization, stochastic round, bank write
+====== ================================ ==============================================
+
+A beat that leaves S0 at edge X is in S1 after X, in S2 after X + 1, in T0 of
+tile column C after X + 2 + C, and its accumulate is written into its bank at
+edge X + 7 + C. The last accumulator write of a product is therefore at
+X + 10, in tile column 3, where X is the edge at which its last operand left S0.
+
+Control and reset run east with the data, one tile a cycle. The operand
+rows reach every tile row in the same cycle, so all tiles of one column act in
+the same cycle, and tile column C acts C cycles after column 0. A is carried
+east unchanged. B is rotated by LANES_PER_TILE/2 elements at each hop so that
+every tile takes its B elements from the same bits of its input.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+Bank k mod 3 is written at the end of E3 and read in E1 three cycles later by
+operand k + 3, so the loop E1-E2-E3 holds exactly three register stages and
+needs no forwarding. Its length cannot grow. At SS each stage has about 875 ps
+of logic after the scan flip-flop's clock-to-output (about 115 ps), its setup
+(about 35 ps), 35 ps of uncertainty and 5% derate. The bank select takes about
+70 ps of the first stage.
+
+Merge
+~~~~~
+
+The merge uses the lane's own adder in nearest-even mode. With W the edge of
+the last accumulator write in a tile, the first merge add enters E1 at W + 1
+and writes its sum into the result register at W + 3, and the second adds
+bank 2 to it and writes the final C[i][j] at W + 6. The adder is busy in E1 at
+W + 1 and W + 4, so the strip lets no operand or seed beat leave S0 in the six
+edges after a last operand leaves it.
+
+Drain
+~~~~~
+
+Each tile row has a drain chain of DN_W = 32 x LANES_PER_TILE/2 data bits and a
+tag (valid, kind) that runs west one tile a cycle into the strip. Tile (R, C)
+loads row 2R of its results into its chain register at edge W + 7 (local to
+the tile) and row 2R + 1 at W + 8, and at every other edge takes what its east
+neighbour sends. With the column skew this fills every chain with one beat a
+cycle: the strip receives on chain R, in eight consecutive cycles, row 2R and
+row 2R + 1 from tile column 0, then from columns 1, 2 and 3. The chain
+register of tile column c carries row beats from W + 7 + c to W + 14 - c
+(local to column 0), so a beat that a tile adds later than W + 14 (local to
+that tile) meets no row beat on its way west.
+
+The column path runs south. Each tile has a registered north input and a
+registered south output of COL_W bits and a tag (valid, sum, link). A tile whose
+north link bit is 0 is in the north row and starts the column results. Tile
+outputs always drive the link bit high, and the top ties the north row's link
+low. The column maximum takes one cycle in each tile, the pair sum three, and
+each step of the running sum three (a registered input and an RNE adder of two
+stages whose second stage is the south output). A tile also loads a beat that
+leaves its south output into its own chain register, in a cycle where neither
+its own row beat nor a valid beat from the east takes that register, and drops
+it otherwise. The start times are chosen so that in the south row both column
+beats find a free cycle. The strip takes column results from the south row's
+chain only, and ignores column beats on the other chains.
+
+The strip holds a drain buffer for one product: eight rows and the two column
+beats. It sends the selected beats in the order rows 0 to 7, column maximum,
+column sum.
+
+Column-result latency
+~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ========
+step                                       cycles
+========================================== ========
+merge of three banks                       6
+pair sum in the tile                       3
+three hops and adds down the column        9
+four hops west along the south row         4
+strip buffer and drain register            2
+total (the requirement is 30)              24
+========================================== ========
+
+The latency is counted from the last accumulator write of the product (in tile
+column 3) to the edge at which the column sum beat is first offered on the
+drain port.
+
+Intake rule
+~~~~~~~~~~~
+
+No stall ever reaches the array, so every wait is taken in S0. A product's
+last operand leaves S0 only once every drain beat of the previous product has
+been transferred at the drain port. Its merge then starts right after its last
+write, two drains never meet in the array or the buffer, and the latency table
+holds for every product. In the six edges after a last operand leaves S0, no
+beat leaves S0. op_ready falls while S0 holds two beats.
+
+Throughput
+~~~~~~~~~~
+
+A long product costs k cycles and the six-cycle merge gap. The workload is
+eight back-to-back 8x8x192 products, each drained by rows, column maximum and
+column sum with dr_ready high. Its figure, products per cycle, is the number of
+products computed (16 x LANES_PER_TILE x 192 for each of the 8 products) over
+the cycles from the first accepted operand to the last drain beat. The peak is
+16 x LANES_PER_TILE (64), and the goal is 92% of it (59.0).
+
+Reset
+-----
+
+Only control state is reset: valid bits, the sequencer, counters, the mode
+register, the generators, status and the port registers. The data registers
+(operands, banks, results) are not reset.
+
+``mx_rst_n`` is sampled into a register in the strip. That register resets the
+strip and starts a reset wave that runs east through the tiles with the
+control, one tile column a cycle. Drain chain and column path registers clear
+their valid bits while their tile is in reset, so a beat that meets the wave
+is dropped. The minimum reset length, 16 cycles, covers the strip's two
+stages ahead of the array, the four tile columns, the four chain hops back and
+the drain register, with margin. op_ready stays low until the wave has left
+tile column 3. Port behaviour during and after reset is given in the interface
+manual.
+
+Clock gating and scan
+---------------------
+
+Every register with an enable is clocked through ``mxu_clock_gate``, an ICG cell
+whose test enable is ``scan_en``. A gate in front of reset state is also opened
+while its reset is asserted, so that the synchronous clear is loaded. Every
+flip-flop is a scan flip-flop and every reset is synchronous, because no ASAP7
+scan flip-flop has an asynchronous reset.
+
+Each tile has two scan chains: ``scan_in_e`` at the west edge to ``scan_out_e``
+at the east, and ``scan_in_w`` at the east edge to ``scan_out_w`` at the west.
+The top joins each tile row into one chain, from ``scan_in[R]`` east through
+the row's e chains, across a turn at the east margin, and back west through
+the w chains to ``scan_out[R]``. The strip has two chains of its own,
+``scan_in[4]`` to ``scan_out[4]`` and ``scan_in[5]`` to ``scan_out[5]``.
+
+Tile ports
+----------
+
+Widths are given for LANES_PER_TILE = 4 (AB_W = 160, CTL_W = 10, DN_W = COL_W
+= 64, tags of 3 bits). Every tile output is driven by a register beside its
+edge, and every tile input reaches only registers.
+
+=========== ===== ======== ===== ==========================================================
+port        dir   width    edge  meaning
+=========== ===== ======== ===== ==========================================================
+ab_in       in    AB_W     west  A pair (bits 31:0) and every B element (bits 32+16n)
+ab_ctl_in   in    CTL_W    west  control word of the beat
+mx_rst_n    in    1        west  reset wave from the west
+dn_out      out   DN_W     west  drain chain data to the west
+dn_out_tag  out   3        west  drain chain tag (valid, kind)
+scan_in_e   in    1        west  scan chain e input
+scan_out_w  out   1        west  scan chain w output
+ab_out      out   AB_W     east  A pair unchanged, B rotated by LANES_PER_TILE/2 elements
+ab_ctl_out  out   CTL_W    east  control word
+rst_n_east  out   1        east  reset wave to the east
+dn_in       in    DN_W     east  drain chain data from the east
+dn_in_tag   in    3        east  drain chain tag
+scan_out_e  out   1        east  scan chain e output
+scan_in_w   in    1        east  scan chain w input
+col_in      in    COL_W    north column data from the north
+col_in_tag  in    3        north column tag (valid, sum, link)
+col_out     out   COL_W    south column data to the south
+col_out_tag out   3        south column tag
+mx_clk      in    1        south clock
+scan_en     in    1        south scan enable
+=========== ===== ======== ===== ==========================================================
+
+The control word holds, from bit 0: valid, seed, first, last, fresh (operand k
+below 3), bank (2 bits, k mod 3) and the drain selection of the product (3
+bits, meaningful with last). The strip computes every field. Bit positions
+are named in ``mxu_pkg``.
+
+A tile takes B elements n = 0 to LANES_PER_TILE/2 - 1 from ab_in bits
+32 + 16n. The element that was at bits 32 + 16(n + LANES_PER_TILE/2) leaves on
+ab_out at bits 32 + 16n, and the first LANES_PER_TILE/2 elements wrap to the
+top.
+
+The top ties ``col_in`` and ``col_in_tag`` of the north row, and ``dn_in`` and
+``dn_in_tag`` of the east column, to zero.
+
+Floorplan
+---------
+
+The die is a rectangle with the strip along its full west edge and the
+sixteen tiles in a 4x4 array to its east. Tile origins lie on a grid common to
+the standard-cell rows (0.27 um) and the M4, M5 and M6 tracks (8.64 um in y,
+1.728 um in x), so that facing pins of neighbouring tiles share a track and
+every neighbour net is a straight wire across its channel. The tile pitch
+(tile and channel) is therefore a multiple of 8.64 um in y and of 1.728 um in
+x, and the margins and the strip's east edge lie on the same grid.
+
+The tile is sized from its synthesized area at 56% utilization. Channels
+between tiles, and between the strip and tile column 0, are at most 10 um.
+Margins on the north, south and east sides are about 6 um. The strip is about
+30 um wide. Its width is set by the vertical buses: B at 128 bits to four
+rows, four drain chains of 64 bits into the drain buffer, and control, which
+may use M3, M5 and two thirds of M7.
+
+The tile's pins follow the data flow:
+
+===== ====================================================================== ========
+edge  pins                                                                   layers
+===== ====================================================================== ========
+west  ab_in, ab_ctl_in, mx_rst_n, dn_out, dn_out_tag, scan_in_e, scan_out_w  M4, M6
+east  ab_out, ab_ctl_out, rst_n_east, dn_in, dn_in_tag, scan_out_e,          M4, M6
+      scan_in_w, each at the height of its west partner
+north col_in, col_in_tag                                                     M5
+south col_out, col_out_tag at the x of their north partners, mx_clk and      M5
+      scan_en at the middle
+===== ====================================================================== ========
+
+At the top, each op_data A pair enters at the height of its tile row, and B,
+the control pins and the drain pins enter near the middle of the west edge,
+beside the decoder and the drain buffer. The horizontal channels hold
+standard-cell rows with taps placed by script, because the stock tap insertion
+skips rows shorter than 14 um. The vertical channels hold wires only.
+
+Tiles route on M1 to M6. The top routes on M1 to M7, and every third M7 track
+over the whole die is kept free of signal and supply shapes for the chip's L2
+request buses. No clock wire of the top is routed on M7, because every M7
+track next to a reserved one will have an L2 wire beside it. M8 and M9 carry
+the top's supply straps.
+
+Clocking
+--------
+
+``mx_clk`` is the only clock. The modes are ``func`` (1.111 ns) and ``shift``
+(10 ns, scan_en high). The top's clock tree is built by script as an H-tree
+from the ``mx_clk`` pin to the sixteen tile clock pins, with its leaf buffers
+in the horizontal channels. The strip's registers hang on a branch matched to
+the tile pin arrival plus the tile's own insertion delay. The insertion delay
+to every register is about 500 ps at SS, which the integration notes give to
+the core.
+
+Skew across all tiles and the strip is at most 100 ps, shared as 30 ps inside
+a tile, 20 ps between tile clock pins and 50 ps between the strip and the
+array. Two adjacent tiles' edge registers can therefore be 50 ps apart. With
+5% derate on the unshared clock path (about 20 ps at FF) and 8 ps of hold
+uncertainty, a tile input's hold budget covers about 80 ps of skew, padded
+inside the tile, because the neighbour nets leave the top no room for cells.
+
+Power
+-----
+
+Each tile has M1 and M2 rails with M5 and M6 straps, and its supply pins are
+its M6 straps. The top adds M8 and M9 straps over the whole die and joins them
+to the tiles' and the strip's M6 through via stacks that avoid the reserved M7
+tracks. The tile's IR-drop analysis is fed only at the points where those via
+stacks land on its M6 straps, so that the drop along M6 between stacks is
+counted in the tile's share. The static drop limit of 3% per rail is shared as
+1.0% in the tile and 2.0% at the top, and the top is fed at discrete points on
+its M9 straps.
+
+Budgets
+-------
+
+============================================ ================= ==================================
+budget                                       limit             held by
+============================================ ================= ==================================
+tile utilization                             56%               floorplan rules check
+channel width                                at most 10 um     floorplan rules check
+SLVT cells, tile and strip                   at most 35%       own measurement script
+clock skew, all tiles and the strip          at most 100 ps    own measurement script
+hold buffers                                 under 8% of area  own measurement script
+free M7 tracks                               one in three      own measurement script
+neighbour nets                               same track, at    own measurement script
+                                             most channel + 4
+                                             um long
+static IR drop                               1.0% tile, 2.0%   sign-off ir
+                                             top
+column-result latency                        at most 30        bench figure
+throughput                                   at least 59.0     bench figure
+============================================ ================= ==================================
