@@ -1,0 +1,62 @@
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "mx_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "mx_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = "op_ready"
+modes = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "dr_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[goal]]
+figure = "bench_products_per_cycle"
+min = 59.0
+
+[[goal]]
+figure = "bench_column_latency_cycles"
+max = 30
