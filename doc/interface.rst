@@ -87,12 +87,18 @@ two beats, so a sender that sees op_ready high can offer one beat in that
 cycle and have it taken.
 
 A beat is taken into the input buffer at once and leaves it in order, one a
-cycle, when the intake rule allows:
+cycle, when the intake rule allows. A beat taken at edge A leaves at the
+earliest edge X that meets all of these:
 
-* After a last operand leaves the buffer, no beat leaves it for six cycles
-  (the merge uses the lanes' adders).
-* A last operand leaves the buffer only once every drain beat of the previous
-  product has been taken at the drain port.
+* X is at least A + 1, and later than the edge at which the beat ahead of it
+  left.
+* X is at least L + 7, where L is the edge at which an earlier last operand
+  left (the merge uses the lanes' adders in between).
+* For a last operand, X is at least D + 1, where D is the edge at which the
+  final drain beat of every earlier product was taken.
+
+Mode packets and reserved beats are taken and consumed at once and hold no
+place in the input buffer.
 
 An operand that leaves the buffer at edge X is written into the accumulators
 of tile column 3 at edge X + 10. In steady operation, with the buffer empty, a
@@ -108,10 +114,10 @@ result is lost.
 Status
 ------
 
-st_busy is high from the cycle after a first operand is accepted until the
-cycle after the last beat of that product's drain is taken (or, for a product
-that selects no drain, the cycle after its last operand is accepted), and
-while any later product is open or draining.
+st_busy rises after the edge at which a first operand is taken. It falls
+after the edge at which the final drain beat of the product is taken, or, for
+a product that selects no drain, after the edge at which its last operand is
+taken, unless a later product is then open or draining.
 
 st_error rises in the cycle after a reserved beat is accepted and stays high
 until reset.
@@ -142,8 +148,8 @@ From the second rising edge at which it is low, op_ready, dr_valid, st_busy
 and st_error are low and stay low for the rest of the reset. No transfer takes
 place at an edge where ``mx_rst_n`` is low.
 
-After the first rising edge at which ``mx_rst_n`` is high again, op_ready
-rises within 8 cycles, once the reset has left the last tile column. The first
+If H is the first rising edge at which ``mx_rst_n`` is high again, op_ready
+is high by H + 8, once the reset has left the last tile column. The first
 beat may be offered in the cycle in which op_ready is first high. The drain
 selection is rows only, every generator holds ``0x2545F491``, no product is
 open and no drain is pending. Beats in flight when the reset began are

@@ -93,7 +93,7 @@ Each lane has a 32-bit xorshift generator. One step is::
     x = x ^ (x << 5)
 
 on 32 bits. Each accumulate uses the lane's current value g and then steps the
-generator once. The merge and the column path never step it. A reset sets every
+generator once, whatever its operands, special values included. The merge and the column path never step it. A reset sets every
 generator to ``0x2545F491``. A seed packet sets lane (i, j) to
 {a[i], b[j]} of that packet (a[i] in the upper 16 bits), or to ``0x2545F491``
 where that value is zero. A seed takes effect in stream order: operands accepted
@@ -111,6 +111,8 @@ short product (k below 3) never uses stay +0.
 At the last operand the lane merges its banks into its result::
 
     C[i][j] = RNE( RNE(bank0 + bank1) + bank2 )
+
+Note that a bank holding a flushed -0 merges with a +0 bank to +0.
 
 Operands that arrive before any first operand after reset add into banks of
 unknown content, and the drain of such a product returns unknown data.
