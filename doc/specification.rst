@@ -221,14 +221,25 @@ The column path runs south. Each tile has a registered north input and a
 registered south output of COL_W bits and a tag (valid, sum, link). A tile whose
 north link bit is 0 is in the north row and starts the column results. Tile
 outputs always drive the link bit high, and the top ties the north row's link
-low. The column maximum takes one cycle in each tile, the pair sum three, and
-each step of the running sum three (a registered input and an RNE adder of two
-stages whose second stage is the south output). A tile also loads a beat that
-leaves its south output into its own chain register, in a cycle where neither
-its own row beat nor a valid beat from the east takes that register, and drops
-it otherwise. The start times are chosen so that in the south row both column
-beats find a free cycle. The strip takes column results from the south row's
-chain only, and ignores column beats on the other chains.
+low. Both column beats pass one RNE adder of two stages whose second stage is
+the south output, so each takes three cycles a tile:
+
+* The maximum is taken on the way into the north input register, against the
+  tile's own pair maximum, and then passes the adder with -0 added, which
+  leaves every value unchanged.
+* The head tile adds its two rows, RNE(C[2R][j] + C[2R+1][j]), which is the
+  pair sum and the start of the running sum. Every other tile adds its pair
+  sum to the running sum from the north.
+
+The head starts the maximum at W + 7 and the sum at W + 8 (local), so the
+south row's beats leave its output at W + 18 and W + 19. A tile also loads a
+beat that leaves its south output into its own chain register, in a cycle
+where neither its own row beat nor a valid beat from the east takes that
+register, and drops it otherwise. In the south row the maximum and the sum
+load their chains at W + 19 and W + 20. They must be an odd number of cycles
+apart, or a beat from column c + 1 meets a load in column c. The strip takes
+column results from the south row's chain only, and ignores column beats on
+the other chains.
 
 The strip holds a drain buffer for one product: eight rows and the two column
 beats. It sends the selected beats in the order rows 0 to 7, column maximum,
@@ -241,11 +252,13 @@ Column-result latency
 step                                       cycles
 ========================================== ========
 merge of three banks                       6
-pair sum in the tile                       3
+head start of the sum                      2
+head pair sum, two adder stages            2
 three hops and adds down the column        9
-four hops west along the south row         4
-strip buffer and drain register            2
-total (the requirement is 30)              24
+load into the south row's chain            1
+three hops west and the strip's buffer     4
+drain register                             1
+total (the requirement is 30)              25
 ========================================== ========
 
 The latency is counted from the last accumulator write of the product (in tile
@@ -283,11 +296,15 @@ register, the generators, status and the port registers. The data registers
 strip and starts a reset wave that runs east through the tiles with the
 control, one tile column a cycle. Drain chain and column path registers clear
 their valid bits while their tile is in reset, so a beat that meets the wave
-is dropped. The minimum reset length, 16 cycles, covers the strip's two
-stages ahead of the array, the four tile columns, the four chain hops back and
-the drain register, with margin. op_ready stays low until the wave has left
-tile column 3. Port behaviour during and after reset is given in the interface
-manual.
+is dropped. With e the first edge at which ``mx_rst_n`` is low and f = e + L
+the first edge at which it is high again, the strip's control state clears at
+edges e + 1 to f, and tile column C clears at e + 4 + C to f + 3 + C. A beat
+heading west on a chain either meets the wave and is dropped, or reaches the
+strip by edge e + 4, where it is dropped while the strip is still in reset.
+That needs L of at least 4. The minimum reset length is 16 cycles, four times
+that, and the bench tests it at 16. op_ready rises after edge f + 7, once tile
+column 3 has left reset. Port behaviour during and after reset is given in
+the interface manual.
 
 Clock gating and scan
 ---------------------
