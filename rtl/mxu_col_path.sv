@@ -95,9 +95,10 @@ module mxu_col_path
   /* verilator lint_on UNUSEDSIGNAL */
 
   // registered north input and addend
-  // The maximum is taken on the way into the input register and then passes the
-  // adder with -0 added, which returns it unchanged, so both beats share the south
-  // output register. The head adds its own two rows, which equals -0 + pair.
+  // The head adds its own two rows, which equals -0 + pair. A maximum beat is
+  // compared with the pair maximum one stage after the input register and
+  // then bypasses the adder into the south output register, so that every
+  // tile input reaches a register first.
   logic [COL_W-1:0] column_in;
   logic [COL_W-1:0] addend;
   logic [COL_W-1:0] column_in_q;
@@ -116,33 +117,67 @@ module mxu_col_path
         end
       end else if (sum_in) begin
         addend[32*n +: 32] = pair_sum[32*n +: 32];
-      end else begin
-        column_in[32*n +: 32] = fp32_max(col_in[32*n +: 32], pair_max_q[32*n +: 32]);
       end
     end
+  end
+
+  // maximum stage
+  logic             max_beat_q;
+  logic             max_clk;
+  logic [COL_W-1:0] column_max;
+  logic [COL_W-1:0] column_max_q;
+
+  assign max_beat_q = beat_q & ~beat_sum_q;
+
+  mxu_clock_gate u_max_gate (
+    .clk      (mx_clk),
+    .enable   (max_beat_q),
+    .scan_en  (scan_en),
+    .gated_clk(max_clk)
+  );
+
+  always_comb begin
+    for (int n = 0; n < B_PER_TILE; n++)
+      column_max[32*n +: 32] = fp32_max(column_in_q[32*n +: 32], pair_max_q[32*n +: 32]);
+  end
+
+  always_ff @(posedge max_clk)
+    column_max_q <= column_max;
+
+  logic max_out;
+
+  always_ff @(posedge mx_clk) begin
+    if (!rst_n)
+      max_out <= 1'b0;
+    else
+      max_out <= max_beat_q;
   end
 
   for (genvar n = 0; n < B_PER_TILE; n++) begin : g_column
     assign pair_max[32*n +: 32] = fp32_max(row_even[32*n +: 32], row_odd[32*n +: 32]);
 
     mxu_rne_adder u_pair_adder (
-      .clk      (mx_clk),
-      .scan_en  (scan_en),
-      .rst_n    (rst_n),
-      .in_valid (pair_sum_load),
-      .x        (row_even[32*n +: 32]),
-      .y        (row_odd[32*n +: 32]),
+      .clk         (mx_clk),
+      .scan_en     (scan_en),
+      .rst_n       (rst_n),
+      .in_valid    (pair_sum_load),
+      .x           (row_even[32*n +: 32]),
+      .y           (row_odd[32*n +: 32]),
+      .bypass      (1'b0),
+      .bypass_value(32'd0),
       .sum      (pair_sum[32*n +: 32]),
       .sum_valid(pair_sum_valid[n])
     );
 
     mxu_rne_adder u_running_adder (
-      .clk      (mx_clk),
-      .scan_en  (scan_en),
-      .rst_n    (rst_n),
-      .in_valid (beat_q),
-      .x        (column_in_q[32*n +: 32]),
-      .y        (addend_q[32*n +: 32]),
+      .clk         (mx_clk),
+      .scan_en     (scan_en),
+      .rst_n       (rst_n),
+      .in_valid    (beat_sum_q),
+      .x           (column_in_q[32*n +: 32]),
+      .y           (addend_q[32*n +: 32]),
+      .bypass      (max_out),
+      .bypass_value(column_max_q[32*n +: 32]),
       .sum      (col_out[32*n +: 32]),
       .sum_valid(running_valid[n])
     );

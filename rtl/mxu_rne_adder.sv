@@ -7,6 +7,8 @@ module mxu_rne_adder
   input  logic        in_valid,
   input  logic [31:0] x,
   input  logic [31:0] y,
+  input  logic        bypass,
+  input  logic [31:0] bypass_value,
   output logic [31:0] sum,
   output logic        sum_valid
 );
@@ -158,18 +160,21 @@ module mxu_rne_adder
     end
   end
 
-  // output register
+  // output register, loaded from the bypass in place of a sum
   logic output_clk;
 
   mxu_clock_gate u_gate_output (
     .clk      (clk),
-    .enable   (stage_1_valid),
+    .enable   (stage_1_valid | bypass),
     .scan_en  (scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    sum <= rounded;
+    if (bypass)
+      sum <= bypass_value;
+    else
+      sum <= rounded;
   end
 
   // valid bits
@@ -179,7 +184,7 @@ module mxu_rne_adder
       sum_valid <= 1'b0;
     end else begin
       stage_1_valid <= in_valid;
-      sum_valid <= stage_1_valid;
+      sum_valid <= stage_1_valid | bypass;
     end
   end
 

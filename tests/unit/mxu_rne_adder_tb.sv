@@ -39,6 +39,8 @@ module mxu_rne_adder_tb;
     .in_valid  (in_valid),
     .x         (x),
     .y         (y),
+    .bypass    (1'b0),
+    .bypass_value(32'd0),
     .sum       (sum),
     .sum_valid (sum_valid)
   );
