@@ -460,3 +460,30 @@ static IR drop                               1.0% tile, 2.0%   sign-off ir
 column-result latency                        at most 30        bench figure
 throughput                                   at least 59.0     bench figure
 ============================================ ================= ==================================
+
+Tile port budgets
+-----------------
+
+Every tile input reaches registers and every tile output leaves a register
+beside its edge, so each neighbour path is register to register across one
+channel. The budgets split the period between the driving tile, the channel
+and the receiving tile (times in ps):
+
+============================================ ============= ============
+item                                         setup, SS     hold, FF
+============================================ ============= ============
+period, uncertainty                          1111, 35      8
+clock to output pin in the driving tile      at most 250   at least 0
+channel wire (at most 10 um)                 10            0
+skew between the two tiles' edge registers   50            50
+derate on the unshared clock path            40            22
+input delay                                  350           -72
+output delay                                 826           0
+left inside the receiving tile               726 - setup
+============================================ ============= ============
+
+The hold budget of -72 ps makes each tile pad its own inputs for 80 ps of
+skew, derate and uncertainty, because the neighbour nets leave the top no room
+for cells. In shift mode the output delay is 9715 ps. Inputs are driven by a
+BUFx2 cell and outputs load 3 fF. ``scan_en`` comes from the top's buffer tree
+with an input delay of at most 700 ps.

@@ -1,0 +1,25 @@
+.PHONY: all ci-layout check-floorplan-tile check-floorplan-top early-tile early-top
+all: top-place
+
+# what CI runs of the layout
+ci-layout: tile-place tile-equivalence check-floorplan-tile early-tile early-top
+
+# floorplan and scan rules
+check_floorplan = CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk CHECK_FLOORPLAN=$(2) CHECK_PLACED=$(3) \
+	CHECK_LEFS="$(KIT_LEFS) $(4)" openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-tile: build/tile/place/mxu_tile.def
+	$(call check_floorplan,mxu_tile,$(tile_results)/2_4_floorplan_pdn.def,build/tile/place/mxu_tile.def)
+
+check-floorplan-top: build/top/place/mxu.def
+	$(call check_floorplan,mxu,$(top_results)/2_4_floorplan_pdn.def,build/top/place/mxu.def,build/tile/views/mxu_tile.lef)
+
+# sign-off's early checks: the placed tile, and the top's synthesized netlist
+early-tile: build/tile/place/mxu_tile.def
+	signoff run signoff/mxu_tile.toml --early build/tile/place/mxu_tile.def
+
+early-top: build/top/synth/mxu.v
+	signoff run signoff/mxu.toml --early build/top/synth/mxu.v
+
+include tools/flow.mk
+-include tools/sim.mk

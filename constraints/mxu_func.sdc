@@ -1,0 +1,43 @@
+# clock
+create_clock -name mx_clk -period 1111 [get_ports mx_clk]
+set_clock_uncertainty -setup 35 [get_clocks mx_clk]
+set_clock_uncertainty -hold 8 [get_clocks mx_clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable
+# Held low because the functional mode shifts nothing.
+set_case_analysis 0 [get_ports scan_en]
+
+# core drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival mx_clk]
+
+# operation stream and reset
+set_input_delay {*}$outside -max 500 [get_ports {op_valid op_type[*] op_data[*] mx_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {op_valid op_type[*] op_data[*] mx_rst_n}]
+set_output_delay {*}$outside -max 610 [get_ports op_ready]
+set_output_delay {*}$outside -min 0 [get_ports op_ready]
+
+# drain stream
+set_input_delay {*}$outside -max 500 [get_ports dr_ready]
+set_input_delay {*}$outside -min 0 [get_ports dr_ready]
+set_output_delay {*}$outside -max 555 [get_ports {dr_valid dr_kind[*] dr_index[*] dr_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dr_valid dr_kind[*] dr_index[*] dr_data[*]}]
+
+# status
+set_output_delay {*}$outside -max 610 [get_ports {st_busy st_error}]
+set_output_delay {*}$outside -min 0 [get_ports {st_busy st_error}]
+
+# scan
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 555 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,40 @@
+# clock
+create_clock -name mx_clk -period 10000 [get_ports mx_clk]
+set_clock_uncertainty -setup 35 [get_clocks mx_clk]
+set_clock_uncertainty -hold 8 [get_clocks mx_clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable
+# Held high because every flip-flop shifts in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# neighbour slews and loads
+set_input_transition 40 [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival mx_clk]
+
+set west_in [get_ports {ab_in[*] ab_ctl_in[*] mx_rst_n scan_in_e}]
+set east_in [get_ports {dn_in[*] dn_in_tag[*] scan_in_w}]
+set north_in [get_ports {col_in[*] col_in_tag[*]}]
+set west_out [get_ports {dn_out[*] dn_out_tag[*] scan_out_w}]
+set east_out [get_ports {ab_out[*] ab_ctl_out[*] rst_n_east scan_out_e}]
+set south_out [get_ports {col_out[*] col_out_tag[*]}]
+
+# neighbour inputs
+set_input_delay {*}$outside -max 350 [concat $west_in $east_in $north_in]
+set_input_delay {*}$outside -min -72 [concat $west_in $east_in $north_in]
+
+# neighbour outputs
+set_output_delay {*}$outside -max 9715 [concat $west_out $east_out $south_out]
+set_output_delay {*}$outside -min 0 [concat $west_out $east_out $south_out]
+
+# scan enable from the top's buffer tree
+set_input_delay {*}$outside -max 700 [get_ports scan_en]
+set_input_delay {*}$outside -min -72 [get_ports scan_en]

@@ -1,0 +1,38 @@
+PROJECT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME = mxu_tile
+export DESIGN_NICKNAME = mxu_tile
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/tile/synth/mxu_tile.v
+export SDC_FILE = $(PROJECT)/constraints/mxu_tile_flow.sdc
+
+# libraries
+# LVT gives the flip-flops and clock buffers, SLVT the fast cells; RVT is loaded for the port
+# drivers and the clock-gate wrapper, and repair may not use it.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+# 63.45 um square holds the synthesized tile at 56% with its scan flip-flops and taps; with
+# channels of 5.67 um the pitch is 69.12 um, a multiple of 8.64 um and of 1.728 um.
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/dont_use.tcl
+export DIE_AREA = 0 0 63.45 63.45
+export CORE_AREA = 0 0 63.45 63.45
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT)/flow/taps.tcl
+export PDN_TCL = $(PROJECT)/flow/tile_pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/tile_post_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = scan_in_e scan_out_e north scan_in_w scan_out_w south
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/held_tracks.tcl
+source [file dirname [info script]]/scan_swap.tcl
