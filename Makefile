@@ -1,5 +1,12 @@
-.PHONY: all ci-layout check-floorplan-tile check-floorplan-top early-tile early-top
+.PHONY: all check model ci-layout check-floorplan-tile check-floorplan-top early-tile early-top
 all: top-place
+
+# the README's test command, as run in continuous integration
+check:
+	scripts/check.sh
+
+# reference model against the hand-worked cases and exact arithmetic
+model: model-cases
 
 # what CI runs of the layout
 ci-layout: tile-place tile-equivalence check-floorplan-tile early-tile early-top
@@ -23,3 +30,13 @@ early-top: build/top/synth/mxu.v
 
 include tools/flow.mk
 -include tools/sim.mk
+
+# layout pictures for the run records
+picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(2).log 2>&1
+
+.PHONY: pictures
+pictures: build/top/place/mxu.def build/tile/place/mxu_tile.def
+	@mkdir -p build/pictures
+	$(call picture,build/top/place/mxu.def,build/pictures/mxu_placed.png,700,build/tile/views/mxu_tile.lef)
+	$(call picture,build/tile/place/mxu_tile.def,build/pictures/mxu_tile_placed.png,500,)

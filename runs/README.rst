@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at SS for
+setup and FF for hold, in ps. Placement figures use estimated wires and an
+ideal clock, so hold before clock-tree synthesis and hold repair is shown only
+for reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, first count
+     - 3d81b6e
+     - tile, strip
+     - synthesis
+     - estimate 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,998 (tile)
+     - first_synthesis.rst
+   * - tile placement, north input
+     - 3d81b6e
+     - tile
+     - detailed placement
+     - +55.1
+     - 0
+     - -79.9
+     - not run
+     - not run
+     - not read
+     - tile_placement.rst
+   * - tile placement, north input registered
+     - 3d1be0d
+     - tile
+     - detailed placement
+     - +47.9
+     - 0
+     - -80.4
+     - not run
+     - not run
+     - 2,013 (synthesis)
+     - tile_placement.rst
+   * - top placement
+     - 3d1be0d
+     - top
+     - detailed placement
+     - +230.8
+     - 0
+     - -2.7
+     - not run
+     - not run
+     - not read
+     - top_placement.rst
