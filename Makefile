@@ -1,3 +1,5 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all check model ci-layout check-floorplan-tile check-floorplan-top early-tile early-top
 all: top-place
 
@@ -30,6 +32,8 @@ early-top: build/top/synth/mxu.v
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/top.mk
+-include mk/measure.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \
