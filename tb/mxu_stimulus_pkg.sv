@@ -154,6 +154,16 @@ package mxu_stimulus_pkg;
       return {{8{b}}, {8{a}}};
     endfunction
 
+    static function bit [15:0] bf16_power(bit sign, int exponent);
+      return {sign, 8'(127 + exponent), 7'h0};
+    endfunction
+
+    static function bit [255:0] ones_operand(bit [15:0] a [8]);
+      bit [15:0] b [8];
+      b = '{default: 16'h3F80};
+      return pack_operand(a, b);
+    endfunction
+
   endclass
 
 endpackage

@@ -585,6 +585,150 @@ module mxu_tb;
     wait_idle();
   endtask
 
+  // smallest generator value G that rounds bank + a x b up, or -1 where none does
+  function automatic int round_up_threshold(bit [31:0] bank, bit [15:0] a, bit [15:0] b);
+    bit [31:0] down;
+    int low;
+    int high;
+    int middle;
+    down = mxu_arith::accumulate(bank, a, b, 32'h0);
+    if (mxu_arith::accumulate(bank, a, b, 32'hFFFF) == down) begin
+      return -1;
+    end
+    low = 1;
+    high = 32'hFFFF;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (mxu_arith::accumulate(bank, a, b, 32'(middle)) != down) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    return low;
+  endfunction
+
+  // The subtraction 2^d - (1 + 2^(i-23)) in every lane (2^d - 1 for i = 23) puts bit i of
+  // the smaller operand in the last four places of the window W (d = i + 14 to i + 17) or
+  // just below it (d = i + 18), where it reaches W only through the borrow. The seed sets G
+  // to the threshold W + G = 2^16, or one below it for d = i + 18, so that a window one off
+  // changes the result.
+  task automatic sticky_trial(int i, int d, bit negative);
+    bit [15:0] one;
+    bit [15:0] low;
+    bit [15:0] big;
+    bit [31:0] bank;
+    int threshold;
+    bit [15:0] random_bits;
+    one = mxu_stimulus::bf16_power(negative, 0);
+    low = (i == 23) ? 16'h0 : mxu_stimulus::bf16_power(negative, i - 23);
+    big = mxu_stimulus::bf16_power(!negative, d);
+    bank = mxu_arith::accumulate(mxu_arith::accumulate(32'h0, one, 16'h3F80, 32'h0), low, 16'h3F80, 32'h0);
+    threshold = round_up_threshold(bank, big, 16'h3F80);
+    if (threshold < 1) begin
+      fail($sformatf("sticky trial i %0d d %0d has no rounding threshold", i, d));
+    end
+    random_bits = 16'((d < i + 18) ? threshold : threshold - 1);
+    stim.send(3'b001, mxu_stimulus::same_operand(one, 16'h3F80));
+    stim.send(3'b000, '0);
+    stim.send(3'b000, '0);
+    stim.send(3'b000, mxu_stimulus::same_operand(low, 16'h3F80));
+    stim.send(3'b000, '0);
+    stim.send(3'b000, '0);
+    stim.send(OP_SEED, mxu_stimulus::same_operand(16'h0001, random_bits));
+    stim.send(3'b010, mxu_stimulus::same_operand(big, 16'h3F80));
+  endtask
+
+  // pair and running sums with exponents `distance` apart, in both orders
+  task automatic column_gap_products(int small_exponent, int distance);
+    bit [15:0] a [8];
+    bit [15:0] tiny;
+    bit [15:0] huge;
+    tiny = mxu_stimulus::bf16_power(0, small_exponent);
+    huge = mxu_stimulus::bf16_power(0, small_exponent + distance);
+
+    // pair adders and the head tile: even rows against odd rows
+    for (int order = 0; order < 2; order++) begin
+      for (int i = 0; i < 8; i++) begin
+        a[i] = (i % 2 == order) ? tiny : huge;
+      end
+      stim.send(3'b011, mxu_stimulus::ones_operand(a));
+    end
+
+    // running adders of tile rows 1 to 3: the sum from the north (pair 0, zero pairs between)
+    // against the pair sum of tile row r, then a large sum from the north against small pairs
+    for (int r = 1; r < 4; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        a[i] = (i < 2) ? mxu_stimulus::bf16_power(0, small_exponent - 1)
+             : (i / 2 == r) ? mxu_stimulus::bf16_power(0, small_exponent + distance - 1) : 16'h0;
+      end
+      stim.send(3'b011, mxu_stimulus::ones_operand(a));
+    end
+    for (int i = 0; i < 8; i++) begin
+      a[i] = (i < 2) ? mxu_stimulus::bf16_power(1, small_exponent + distance - 1) : mxu_stimulus::bf16_power(1, small_exponent - 1);
+    end
+    stim.send(3'b011, mxu_stimulus::ones_operand(a));
+  endtask
+
+  // 1 + 2^(position-23) against -(1 + 2^(position-24)), in both orders: equal exponents
+  // and significands that first differ at bit `position`, as banks 0 and 1 of every lane
+  // and as the even and odd rows of every column
+  task automatic equal_exponent_products(int position);
+    bit [15:0] a [8];
+    bit [15:0] larger [2];
+    bit [15:0] smaller [2];
+    // element by element: Verilator drops a function call with a computed argument
+    // inside an assignment pattern
+    larger[0] = mxu_stimulus::bf16_power(0, 0);
+    larger[1] = mxu_stimulus::bf16_power(0, position - 23);
+    smaller[0] = mxu_stimulus::bf16_power(1, 0);
+    smaller[1] = mxu_stimulus::bf16_power(1, position - 24);
+
+    for (int order = 0; order < 2; order++) begin
+      // columns: rows 2r and 2r + 1
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          a[i] = (i % 2 == order) ? larger[k] : smaller[k];
+        end
+        stim.send(mxu_stimulus::operand_type(k, 2), mxu_stimulus::ones_operand(a));
+      end
+
+      // lanes: bank 0 against bank 1 in the first merge add
+      for (int k = 0; k < 5; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          case (k)
+            0: a[i] = order == 0 ? larger[0] : smaller[0];
+            1: a[i] = order == 0 ? smaller[0] : larger[0];
+            3: a[i] = order == 0 ? larger[1] : smaller[1];
+            4: a[i] = order == 0 ? smaller[1] : larger[1];
+            default: a[i] = 16'h0;
+          endcase
+        end
+        stim.send(mxu_stimulus::operand_type(k, 5), mxu_stimulus::ones_operand(a));
+      end
+    end
+  endtask
+
+  task automatic adder_cases();
+    stim.send_mode(1);
+    for (int i = 0; i < 24; i++) begin
+      for (int d = i + 14; d <= i + 18; d++) begin
+        sticky_trial(i, d, (i + d) % 2 == 1);
+      end
+    end
+
+    stim.send_mode(7);
+    column_gap_products(-60, 128);
+    column_gap_products(-70, 140);
+    column_gap_products(-100, 127);
+
+    stim.send_mode(5);
+    for (int position = 1; position < 23; position++) begin
+      equal_exponent_products(position);
+    end
+    wait_idle();
+  endtask
+
   task automatic test_special();
     bit [15:0] a [8];
     bit [15:0] b [8];
@@ -680,6 +824,8 @@ module mxu_tb;
       stim.send_product(stim.rand_range(4, 30), PROFILE_WIDE, 10);
     end
     wait_idle();
+
+    adder_cases();
   endtask
 
   task automatic test_packets();
