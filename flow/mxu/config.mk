@@ -7,11 +7,13 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/top/synth/mxu.v
 export SDC_FILE = $(PROJECT)/constraints/mxu_flow.sdc
 
-# libraries, with the placed tile's views
+# libraries, with the tile's views
+# The tile's LEF is read as a copy whose obstructions stop at the tile's outline, made by the top's
+# make include, so that the router reaches the tile's M5 pins on its north and south edges.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PROJECT)/build/tile/views/mxu_tile.lef
+export ADDITIONAL_LEFS = $(PROJECT)/build/top/views/mxu_tile.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PROJECT)/build/tile/views/mxu_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT)/build/tile/views/mxu_tile_ff.lib
 
@@ -40,3 +42,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in[4] scan_out[4] north scan_in[5] scan_out[5] south
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
+
+# clock tree
+# The tree builder makes the strip's tree alone. The H-tree to the tiles and the strip's matching
+# branch are built behind it by script, from the insertion delay in the tile's view figures. The
+# constraints are read again behind the tree, so repair waits for the hook.
+export PRE_CTS_TCL = $(PROJECT)/flow/top_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT)/flow/top_post_cts.tcl
+export TILE_FIGURES_SS = $(PROJECT)/build/tile/views/mxu_tile_ss_figures.txt
+export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
+
+# repair
+# Hold is repaired 2 ps past zero at both corners. The last repair, on the routed top, reads
+# extracted parasitics as sign-off does; it takes the same margin under a name of its own, because
+# the flow drops HOLD_SLACK_MARGIN before detailed routing.
+export HOLD_SLACK_MARGIN = 2
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top_post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/top_post_drt.tcl
+
+# final layout, with the tile's layout merged into the GDS
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/top_pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/top_post_final.tcl
+export ADDITIONAL_GDS = $(PROJECT)/build/tile/final/mxu_tile.gds

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/top_reports.tcl
+source [file dirname [info script]]/top_clock_tree.tcl
+
+# constraints behind the tree
+# The port budgets count from the mean clock arrival at the strip's registers, which the
+# constraints can find only once the whole tree stands, so they are read again before any repair.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+top_report 4_cts
+write_def $::env(RESULTS_DIR)/4_1_cts.def
