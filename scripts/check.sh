@@ -36,8 +36,8 @@ signoff_step() {
 step model-cases make model
 step unit-benches make units
 step reset-x make reset-x
-signoff_step function-mxu signoff/mxu.toml --only lock,design,bench,mutants -j 8
-signoff_step function-mxu_tile signoff/mxu_tile.toml --only lock,design,bench -j 8
+signoff_step function-mxu signoff/mxu.toml --only lock,design,bench,coverage,mutants -j 8
+signoff_step function-mxu_tile signoff/mxu_tile.toml --only lock,design,bench,coverage -j 8
 step tile-place make tile-place
 step tile-equivalence make tile-equivalence
 step floorplan-rules-tile make check-floorplan-tile
