@@ -61,6 +61,39 @@ proc scan_tie { bterm } {
   error "scan stitch: no tie cell behind [$bterm getName]"
 }
 
+# A scan output that was tied had no port buffer, because port buffering skips constant outputs.
+# The chain's last flip-flop then reaches the port through a buffer of the same master as the other
+# output ports' buffers, placed on that flip-flop for legalizing.
+proc port_buffer { block source port_net port last_flop } {
+  set master ""
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set master [[$iterm getInst] getMaster]
+        break
+      }
+    }
+    if { $master ne "" } {
+      break
+    }
+  }
+  if { $master eq "" } {
+    error "scan stitch: no output port has a buffer to copy for [$port getName]"
+  }
+  set buffer [odb::dbInst_create $block $master scan_buffer_[regsub -all {[][]} [$port getName] _]]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni { POWER GROUND } } {
+      [$buffer findITerm [$mterm getName]] connect [expr { [$mterm getIoType] eq "OUTPUT" ? $port_net : $source }]
+    }
+  }
+  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setPlacementStatus PLACED
+  global_connect
+}
+
 proc sweep { flops from to slice } {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -125,13 +158,14 @@ foreach { in_name out_name side } $::env(SCAN_CHAINS) {
 
   lassign [scan_tie $out_port] tie tie_net
   odb::dbInst_destroy $tie
-  foreach iterm [$tie_net getITerms] {
-    $iterm connect $source
+  if { [llength [$tie_net getBTerms]] } {
+    port_buffer $block $source $tie_net $out_port [lindex $order end]
+  } else {
+    foreach iterm [$tie_net getITerms] {
+      $iterm connect $source
+    }
+    odb::dbNet_destroy $tie_net
   }
-  foreach bterm [$tie_net getBTerms] {
-    $bterm connect $source
-  }
-  odb::dbNet_destroy $tie_net
 
   puts "scan stitch: chain $in_name to $out_name, [llength $order] scan flip-flops"
   puts $report "chain $in_name $out_name [llength $order]"

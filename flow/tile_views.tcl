@@ -8,12 +8,44 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics of the routed tile
+# The constraints set loads, which a session times wrongly until parasitics are read again after
+# them, so the extraction is written out and read back behind the constraints.
+set spef [file rootname $::env(VIEW_LIB)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 file mkdir [file dirname $::env(VIEW_LIB)]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name mxu_tile $::env(VIEW_LIB)
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# figures at this corner
+# Each flip-flop's clock arrival is taken midway between its early and late edge, derates included.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  lappend arrivals [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]
+}
+set arrivals [lsort -real $arrivals]
+set figures [open [file rootname $::env(VIEW_LIB)]_figures.txt w]
+puts $figures "setup_wns_ps [format %.1f [worst_slack -max]]"
+puts $figures "setup_tns_ps [format %.1f [total_negative_slack -max]]"
+puts $figures "hold_wns_ps [format %.1f [worst_slack -min]]"
+puts $figures "clock_insertion_ps [format %.1f [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]"
+puts $figures "clock_skew_ps [format %.1f [expr { [lindex $arrivals end] - [lindex $arrivals 0] }]]"
+close $figures
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+  > [file rootname $::env(VIEW_LIB)]_setup.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+  > [file rootname $::env(VIEW_LIB)]_hold.rpt

@@ -36,3 +36,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in_e scan_out_e north scan_in_w scan_out_w south
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
+
+# clock tree
+# The tile's share of the skew budget is 30 ps; the tree builder's limit for it is a tool option and
+# is given with the tool's make include. Repair waits for the hook, which reads the constraints
+# again behind the tree, with the neighbours' drivers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC = $(SDC_FILE) $(PROJECT)/constraints/mxu_tile_drivers.sdc
+export POST_CTS_TCL = $(PROJECT)/flow/tile_post_cts.tcl
+
+# repair
+# Sign-off extracts the routed tile afresh and the top times it flat later, where hold inside a block
+# reads a few ps worse, so hold is repaired 10 ps past zero at both corners.
+export HOLD_SLACK_MARGIN = 10
+export TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tile_post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/tile_post_drt.tcl
+
+# fill
+# The platform's filler and decap cells of every flavour loaded: a gap next to an SLVT cell takes an
+# SLVT filler, for the implant.
+export POST_FILLCELL_TCL = $(PROJECT)/flow/tile_post_fill.tcl
