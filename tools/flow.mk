@@ -73,7 +73,9 @@ define place_level
 	@echo "$(2) placed:" $$(cat $(call reports,$(1),$(2))/place_wns_slow.rpt) $$(cat $(call reports,$(1),$(2))/place_tns_slow.rpt)
 endef
 
-TILE_FLOW := $(wildcard flow/*.tcl) flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc
+# The top's own hooks are left out of the tile's, so that work on the top does not rebuild the tile.
+TILE_FLOW := $(filter-out flow/top_%,$(wildcard flow/*.tcl)) flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
+	constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
 TOP_FLOW := $(wildcard flow/*.tcl) flow/mxu/config.mk constraints/mxu_flow.sdc
 
 build/tile/place/mxu_tile.def build/tile/place/mxu_tile.odb &: build/tile/synth/mxu_tile.v $(TILE_FLOW)
@@ -87,17 +89,21 @@ build/top/place/mxu.def build/top/place/mxu.odb &: build/top/synth/mxu.v $(TILE_
 tile-place: build/tile/place/mxu_tile.def
 top-place: build/top/place/mxu.def
 
-# tile views from the placed tile, one corner a session
-tile_view = VIEW_LEFS="$(KIT_LEFS)" VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=build/tile/place/mxu_tile.odb \
-	VIEW_SDC=constraints/mxu_tile_flow.sdc VIEW_LIB=build/tile/views/mxu_tile_$(2).lib PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+# tile views from the routed tile, one corner a session
+# The functional constraints are read without constraints/mxu_tile_drivers.sdc, since a driving
+# cell would be counted into every arc of a view.
+tile_view = VIEW_LEFS="$(KIT_LEFS)" VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=build/tile/final/mxu_tile.odb \
+	VIEW_SDC=constraints/mxu_tile_func.sdc VIEW_LIB=build/tile/views/mxu_tile_$(2).lib PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	laypnr -exit -threads $(NUM_CORES) flow/tile_views.tcl > build/tile/views/$(2).log 2>&1 \
 	|| { tail -20 build/tile/views/$(2).log; exit 1; }
 
-$(TILE_VIEWS) &: build/tile/place/mxu_tile.odb flow/tile_views.tcl
-	@mkdir -p build/tile/views
+$(TILE_VIEWS) &: build/tile/final/mxu_tile.odb flow/tile_views.tcl constraints/mxu_tile_func.sdc
+	@mkdir -p build/tile/views build/tile/notes
 	@$(call tile_view,SS,ss,VIEW_LEF=build/tile/views/mxu_tile.lef)
 	@$(call tile_view,TT,tt,)
 	@$(call tile_view,FF,ff,)
+	@for corner in ss tt ff; do cp build/tile/views/mxu_tile_$${corner}_figures.txt build/tile/notes/views_$${corner}.txt; \
+		echo "tile views at $$corner:" $$(cat build/tile/views/mxu_tile_$${corner}_figures.txt); done
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)
@@ -122,3 +128,53 @@ tile-equivalence: build/tile/place/mxu_tile.odb build/tile/synth/mxu_tile.v
 	@cd $$(realpath $(TILE_EQ)) && EQ_REF=in/ref.v EQ_NET=in/net.v EQ_HINTS=in/stages \
 		tclsh $(CURDIR)/tools/eqcheck_job.tcl job.yaml mxu_tile mx_clk 900 $(NUM_CORES) $(EQ_LIBS)
 	@cd $$(realpath $(TILE_EQ)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+# clock tree, repair, routing and fill of the tile, a stage a call
+# Each call runs the flow's stage unconditionally, from the stage before it. The figures of each
+# stage are copied to build/tile/notes for the run records.
+#
+# laypnr's -max_skew holds the tile's tree to its 30 ps share of the skew budget; without it the
+# tree builder spends skew on timing, and the port registers leave the mean arrival.
+tile_stage = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30" $(call orfs,mxu_tile,tile) $(1)
+TILE_NOTES := build/tile/notes
+tile_note = mkdir -p $(TILE_NOTES) && cp $(call reports,tile,mxu_tile)/$(1)_figures.txt $(TILE_NOTES)/$(1).txt
+
+$(tile_results)/4_cts.odb: build/tile/place/mxu_tile.odb
+	$(call tile_stage,do-cts)
+	@$(call tile_note,4_cts)
+	@echo "mxu_tile after the tree and repair:" $$(cat $(TILE_NOTES)/4_cts.txt)
+
+# Global routing is judged here, before detailed routing. The total overflow and usage of the
+# router's last congestion table join the stage's figures.
+$(tile_results)/5_1_grt.odb: $(tile_results)/4_cts.odb
+	$(call tile_stage,do-5_1_grt)
+	@$(call tile_note,5_1_grt)
+	@awk '/^Total +[0-9]/ { last = $$0 } END { split(last, field); print "grt_usage " field[4]; print "grt_overflow " field[9] }' \
+		$(call logs,tile,mxu_tile)/5_1_grt.log >> $(TILE_NOTES)/5_1_grt.txt
+	@echo "mxu_tile on global routes:" $$(cat $(TILE_NOTES)/5_1_grt.txt)
+
+$(tile_results)/5_route.odb: $(tile_results)/5_1_grt.odb
+	$(call tile_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@echo "router_violations $$(grep -c 'violation type' $(call reports,tile,mxu_tile)/5_route_drc.rpt || true)" \
+		> $(TILE_NOTES)/5_route.txt
+	@echo "mxu_tile routed:" $$(cat $(TILE_NOTES)/5_route.txt)
+
+# final database, DEF and GDS
+# The GDS is streamed in the flow's own folder, where the layer file finds its LEFs; streamed
+# from a copy of the DEF elsewhere it would lose its vias.
+TILE_FINAL := build/tile/final/mxu_tile.def build/tile/final/mxu_tile.gds build/tile/final/mxu_tile.odb \
+	build/tile/final/mxu_tile.v
+
+$(TILE_FINAL) &: $(tile_results)/5_route.odb
+	$(call tile_stage,do-finish do-gds)
+	mkdir -p build/tile/final
+	cp $(tile_results)/6_final.def build/tile/final/mxu_tile.def
+	cp $(tile_results)/6_final.gds build/tile/final/mxu_tile.gds
+	cp $(tile_results)/6_final.odb build/tile/final/mxu_tile.odb
+	cp $(tile_results)/6_final.v build/tile/final/mxu_tile.v
+
+.PHONY: tile-cts tile-grt tile-route tile-final
+tile-cts: $(tile_results)/4_cts.odb
+tile-grt: $(tile_results)/5_1_grt.odb
+tile-route: $(tile_results)/5_route.odb
+tile-final: $(TILE_FINAL)
