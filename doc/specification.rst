@@ -440,6 +440,13 @@ counted in the tile's share. The static drop limit of 3% per rail is shared as
 1.0% in the tile and 2.0% at the top, and the top is fed at discrete points on
 its M9 straps.
 
+The via stacks stand on M7 track k = 28 + 162 j of each tile (and of the die
+for the strip), one every 10.368 um, so each lands beside a reserved track and
+never on one. Their landing points on the tile's M6 straps, 132 a tile, are
+the tile's feed points. The top's feed points are bumps on a 43.2 um grid for
+each rail, on every second M9 strap, with VSS offset by half a step and each
+bump spanning 16 um of its strap.
+
 Budgets
 -------
 

@@ -1,0 +1,15 @@
+name,figure,value
+mxu_tile,bench_column_latency_cycles,25
+mxu_tile,bench_products_per_cycle,60.87
+mxu_tile,cell_area_um2,2456.56
+mxu_tile,core_area_um2,4025.9
+mxu_tile,die_area_um2,4025.9
+mxu_tile,excepted_endpoints,0
+mxu_tile,exceptions,2
+mxu_tile,hold_slack_ns,0.009166
+mxu_tile,period_ns,1.111
+mxu_tile,power_mw,6.34771
+mxu_tile,setup_slack_ns,0.038054
+mxu_tile,synth_cells,14693
+mxu_tile,timed_endpoints,10928
+mxu_tile,wire_length_um,84328.5
