@@ -1,0 +1,126 @@
+MEASURE := build/measure
+MEASURE_THREADS ?= 4
+MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+MEASURE_LIB_DIR := $(MEASURE_PLATFORM)/lib/NLDM
+MEASURE_KIT_LEFS := $(addprefix $(MEASURE_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+MEASURE_LEFS ?= $(MEASURE_KIT_LEFS) build/tile/views/mxu_tile.lef
+
+# routed layouts, and the netlists and parasitics that sign-off extracts from them; CORNER stands for
+# SS or FF
+MEASURE_TOP_DEF ?= build/top/final/mxu.def
+MEASURE_TILE_DEF ?= build/tile/final/mxu_tile.def
+MEASURE_TOP_NETLIST ?= build/signoff/mxu/layout/final.v
+MEASURE_TILE_NETLIST ?= build/signoff/mxu_tile/layout/final.v
+MEASURE_TOP_SPEF ?= build/signoff/mxu/parasitics/CORNER.spef
+MEASURE_TILE_SPEF ?= build/signoff/mxu_tile/parasitics/CORNER.spef
+MEASURE_FLAGS ?=
+
+# a script's output without the tools' own notes, and its exit status
+measure_run = mkdir -p $(MEASURE) && $(2) > $(MEASURE)/$(1).log 2>&1; status=$$?; \
+	grep -vE '^(\[INFO|\[WARNING|Warning|OpenROAD|Features|This program|license)' $(MEASURE)/$(1).log; exit $$status
+
+openroad_measure = openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/$(1).tcl
+flat_measure = MEASURE_CORNER=$(2) MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) MEASURE_SDC=constraints/mxu_func.sdc \
+	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TILE_NETLIST=$(MEASURE_TILE_NETLIST) \
+	MEASURE_TOP_SPEF=$(subst CORNER,$(2),$(MEASURE_TOP_SPEF)) MEASURE_TILE_SPEF=$(subst CORNER,$(2),$(MEASURE_TILE_SPEF)) \
+	MEASURE_REPORT=$(MEASURE)/flat_timing_$(2).rpt $(MEASURE_FLAGS) sta -no_splash -threads $(MEASURE_THREADS) -exit scripts/$(1).tcl
+
+.PHONY: measure measure-flat-timing measure-flat-timing-SS measure-flat-timing-FF measure-skew measure-skew-SS \
+	measure-skew-FF measure-cells measure-m7 measure-neighbours measure-outline measure-dry measure-tests
+
+# flat timing across the hierarchy, one session a corner
+measure-flat-timing: measure-flat-timing-SS measure-flat-timing-FF
+measure-flat-timing-SS measure-flat-timing-FF: measure-flat-timing-%:
+	@$(call measure_run,flat_timing_$*,$(call flat_measure,measure_flat_timing,$*))
+
+# clock skew and insertion delay on the flat design
+measure-skew: measure-skew-SS measure-skew-FF
+measure-skew-SS measure-skew-FF: measure-skew-%:
+	@$(call measure_run,skew_$*,$(call flat_measure,measure_skew,$*))
+
+measure-cells:
+	@$(call measure_run,cells,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_TILE_DEF=$(MEASURE_TILE_DEF) \
+		MEASURE_TOP_DEF=$(MEASURE_TOP_DEF) $(call openroad_measure,measure_cells))
+
+measure-m7:
+	@$(call measure_run,m7,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_DEF=$(MEASURE_TOP_DEF) $(call openroad_measure,measure_m7))
+
+measure-neighbours:
+	@$(call measure_run,neighbours,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_DEF=$(MEASURE_TOP_DEF) \
+		$(call openroad_measure,measure_neighbours))
+
+measure-outline:
+	@$(call measure_run,outline,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_DEF=$(MEASURE_TOP_DEF) \
+		$(call openroad_measure,measure_outline))
+
+# every measurement, each run even when one before it fails
+MEASURE_TARGETS := measure-flat-timing-SS measure-flat-timing-FF measure-skew-SS measure-skew-FF measure-cells \
+	measure-m7 measure-neighbours measure-outline
+measure:
+	@failed=""; for target in $(MEASURE_TARGETS); do echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "measurements that failed:$$failed"; exit 1; fi; echo "every measurement holds"
+
+# dry run on the placed layouts, before any routed one exists
+# Netlists and estimated parasitics are written from the placed DEFs, and the flat timing takes ideal
+# clocks because neither level has a clock tree yet. Its figures are no result.
+MEASURE_DRY := $(MEASURE)/dry
+dry_inputs = MEASURE_LEFS="$(1)" MEASURE_LIBS="$(2)" MEASURE_DEF=$(3) MEASURE_VERILOG=$(4).v MEASURE_SPEF=$(4).spef \
+	PLATFORM_DIR=$(MEASURE_PLATFORM) openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure_dry_inputs.tcl
+MEASURE_SS_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(firstword $(sort $(wildcard $(MEASURE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))))
+
+# The inputs are written afresh at every call from whatever placed layouts exist, so that no
+# measurement target starts the flow.
+.PHONY: measure-dry-inputs
+measure-dry-inputs:
+	@mkdir -p $(MEASURE_DRY)
+	@$(call dry_inputs,$(MEASURE_KIT_LEFS),$(MEASURE_SS_LIBS),build/tile/place/mxu_tile.def,$(MEASURE_DRY)/mxu_tile) \
+		> $(MEASURE_DRY)/tile.log 2>&1 || { tail -5 $(MEASURE_DRY)/tile.log; exit 1; }
+	@$(call dry_inputs,$(MEASURE_LEFS),$(MEASURE_SS_LIBS) build/tile/views/mxu_tile_ss.lib,build/top/place/mxu.def,$(MEASURE_DRY)/mxu) \
+		> $(MEASURE_DRY)/top.log 2>&1 || { tail -5 $(MEASURE_DRY)/top.log; exit 1; }
+
+MEASURE_DRY_SETTINGS = MEASURE=$(MEASURE_DRY) MEASURE_TOP_DEF=build/top/place/mxu.def MEASURE_TILE_DEF=build/tile/place/mxu_tile.def \
+	MEASURE_TOP_NETLIST=$(MEASURE_DRY)/mxu.v MEASURE_TILE_NETLIST=$(MEASURE_DRY)/mxu_tile.v \
+	MEASURE_TOP_SPEF=$(MEASURE_DRY)/mxu.spef MEASURE_TILE_SPEF=$(MEASURE_DRY)/mxu_tile.spef
+
+measure-dry: measure-dry-inputs
+	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-flat-timing MEASURE_FLAGS="MEASURE_DRY_RUN=1 MEASURE_IDEAL_CLOCKS=1"
+	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-skew MEASURE_FLAGS="MEASURE_DRY_RUN=1"
+	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-cells measure-m7 measure-neighbours measure-outline
+
+# bad inputs: each measurement must fail on its own
+# Built from the placed layouts in build/measure/bad; a run that passes on one of them fails here.
+MEASURE_BAD := $(MEASURE)/bad
+bad_layout = BAD_LEFS="$(MEASURE_LEFS)" BAD_SOURCE=$(2) BAD_KIND=$(1) BAD_DEF=$(MEASURE_BAD)/$(1).def \
+	openroad -exit -no_splash tests/measure/bad_layouts.tcl > $(MEASURE_BAD)/$(1).build.log 2>&1 \
+	|| { tail -5 $(MEASURE_BAD)/$(1).build.log; exit 1; }
+# a measurement on a bad input must fail, and with the expected line
+expect_failure = $(MAKE) --no-print-directory $(2) MEASURE=$(MEASURE_BAD)/$(1) $(3) > $(MEASURE_BAD)/$(1).out 2>&1; \
+	status=$$?; grep -E '^(FAIL|PASS)' $(MEASURE_BAD)/$(1).out | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL $(4)' $(MEASURE_BAD)/$(1).out; then echo "caught $(1)"; \
+	else echo "MISS $(1): no failure '$(4)'"; exit 1; fi
+
+measure-tests: measure-dry-inputs
+	@mkdir -p $(MEASURE_BAD)
+	@$(call bad_layout,m7,build/top/place/mxu.def)
+	@$(call bad_layout,slvt,build/tile/place/mxu_tile.def)
+	@$(call bad_layout,hold,build/tile/place/mxu_tile.def)
+	@$(call bad_layout,channel_routes,build/top/place/mxu.def)
+	@$(call bad_layout,detour,build/top/place/mxu.def)
+	@$(call bad_layout,off_track,build/top/place/mxu.def)
+	@tclsh tests/measure/slow_wire.tcl $(MEASURE_DRY)/mxu.spef $(MEASURE_BAD)/slow_wire.spef 'u_tile_1_0:col_in[5]' 20000
+	@$(call expect_failure,m7,measure-m7,MEASURE_TOP_DEF=$(MEASURE_BAD)/m7.def,M7 shapes on held tracks)
+	@$(call expect_failure,slvt,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/slvt.def MEASURE_TOP_DEF=build/top/place/mxu.def,SLVT share of cells in the tile)
+	@$(call expect_failure,hold,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/hold.def MEASURE_TOP_DEF=build/top/place/mxu.def,hold cells. share of cell area in the tile)
+	@$(MAKE) --no-print-directory measure-neighbours MEASURE=$(MEASURE_BAD)/channel_routes \
+		MEASURE_TOP_DEF=$(MEASURE_BAD)/channel_routes.def > $(MEASURE_BAD)/channel_routes.out 2>&1; \
+		grep -E '^(FAIL|PASS)' $(MEASURE_BAD)/channel_routes.out | sed 's/^/  /'; \
+		for rule in 'do not face' 'longer than' 'leave their channel'; do \
+		grep -q "^PASS neighbour nets .*$$rule" $(MEASURE_BAD)/channel_routes.out \
+		|| { echo "MISS channel_routes: straight wires fail '$$rule'"; exit 1; }; done; echo "straight channel wires pass"
+	@$(call expect_failure,detour,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/detour.def,neighbour nets longer than)
+	@$(call expect_failure,off_track,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/off_track.def,neighbour nets whose pins do not face)
+	@$(call expect_failure,slow_wire,measure-flat-timing-SS,$(MEASURE_DRY_SETTINGS) MEASURE=$(MEASURE_BAD)/slow_wire \
+		MEASURE_TOP_SPEF=$(MEASURE_BAD)/slow_wire.spef MEASURE_FLAGS="MEASURE_DRY_RUN=1 MEASURE_IDEAL_CLOCKS=1",setup at SS on 48 neighbour pairs)
