@@ -44,3 +44,25 @@ pictures: build/top/place/mxu.def build/tile/place/mxu_tile.def
 	@mkdir -p build/pictures
 	$(call picture,build/top/place/mxu.def,build/pictures/mxu_placed.png,700,build/tile/views/mxu_tile.lef)
 	$(call picture,build/tile/place/mxu_tile.def,build/pictures/mxu_tile_placed.png,500,)
+
+# hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: build/top/final/mxu.gds build/tile/final/mxu_tile.gds $(TILE_VIEWS)
+	@mkdir -p $(HANDOFF)
+	cp build/top/final/mxu.gds build/top/final/mxu.v build/top/final/mxu.def $(HANDOFF)/
+	cp $(top_results)/6_final.spef $(HANDOFF)/mxu.spef
+	cp build/tile/final/mxu_tile.gds build/tile/final/mxu_tile.v $(HANDOFF)/
+	cp $(tile_results)/6_final.spef $(HANDOFF)/mxu_tile.spef
+	cp $(TILE_VIEWS) $(HANDOFF)/
+	cp constraints/mxu_func.sdc constraints/mxu_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# the whole sign-off: every level to GDS, the sign-off command at each level, then the
+# project's own measurements
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/mxu_tile.toml -j $(NUM_CORES)
+	signoff run signoff/mxu.toml -j $(NUM_CORES)
+	$(MAKE) measure scan-shift reset-x-final
