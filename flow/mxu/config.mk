@@ -40,7 +40,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in[4] scan_out[4] north scan_in[5] scan_out[5] south
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+# The strip's ends of the nets to tile column 0 are fixed at its east edge before the scan chains
+# are stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/top_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 
 # clock tree
