@@ -34,6 +34,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/top.mk
 -include mk/measure.mk
+-include tools/scan.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \

@@ -9,13 +9,14 @@ whether the covering test or run exists and passes on the current design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 30 7 24 22 12
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - test or run
+     - status
    * - R1
      - Two back-to-back 8x8x3 products drained by rows, maximum and sum. The
        first product holds the whole drain buffer until its sum leaves, so the
@@ -28,6 +29,7 @@ whether the covering test or run exists and passes on the current design.
      - bench run ``test=short``: back-to-back products of 1 to 3 operands
        with every drain kind, asserting a column latency of at most 30 and
        printing ``column_latency_cycles``
+     - passes (column latency 25)
    * - R2
      - A columns-only product, a mode packet and an 8x8x3 rows product: the
        second product's rows 6 and 7 and the first product's column results
@@ -37,6 +39,7 @@ whether the covering test or run exists and passes on the current design.
      - The same intake rule keeps two drains from meeting in the array.
      - bench run ``test=short`` with alternating drain modes, every beat
        checked against the model
+     - passes
    * - R3
      - st_error and the drain-credit state sit behind clock gates whose
        enable is low during reset, so the synchronous clear never loads.
@@ -45,6 +48,7 @@ whether the covering test or run exists and passes on the current design.
        asserted.
      - four-state reset simulation with no control output unknown after
        reset, and bench run ``test=reset``
+     - passes on the RTL and the synthesized netlists
    * - R4
      - A reset of 1 to 3 cycles during a row drain lets beats from column 0,
        or beats that cross the reset wave, reach the strip after its reset
@@ -56,6 +60,7 @@ whether the covering test or run exists and passes on the current design.
      - bench run ``test=reset``: reset at the minimum length in mid-operand
        and mid-drain from a random start, with an access in the first cycle
        that op_ready is high
+     - passes
    * - R5
      - At LANES_PER_TILE = 2, rotating B by an element pair gives columns 0
        to 3 the elements b0, b2, b0, b2, and a throughput figure fixed at 64
@@ -65,6 +70,7 @@ whether the covering test or run exists and passes on the current design.
        16 x LANES_PER_TILE products a cycle.
      - bench and throughput figure at the built value, and a synthesis of
        the other legal value that passes the bench
+     - passes (30.43 against 29.44)
    * - R6
      - op_ready and dr_data appeared to miss their 610 ps and 555 ps output
        delays, with the port registers about 440 ps into the clock tree.
@@ -73,6 +79,7 @@ whether the covering test or run exists and passes on the current design.
        registers, so the insertion delay cancels. The insertion delay is
        stated in the integration notes.
      - sign-off slack and clocks at the top, and the flat timing report
+     - passes (top sign-off)
    * - R7
      - The tile's input hold budget allowed 40 ps of neighbour skew, but two
        tiles' edge registers can be 50 ps apart and 5% OCV adds about 20 ps
@@ -82,6 +89,7 @@ whether the covering test or run exists and passes on the current design.
        inside the tile.
      - flat timing across the hierarchy, hold at SS and FF on every
        tile-to-tile and tile-to-strip path
+     - passes (flat hold +17.1 ps at FF on neighbour paths)
    * - R8
      - An 85 um tile with 6 um channels gives a 91 um pitch, off the
        8.64 um and 1.728 um grid on which facing pins share a track.
@@ -90,6 +98,7 @@ whether the covering test or run exists and passes on the current design.
        5.94 um channel, 86.4 um pitch).
      - floorplan rules check in CI, and the neighbour-net measurement on the
        routed top
+     - passes (floorplan rules, neighbour nets)
    * - R9
      - The accumulate loop was given about 2.9 ns of logic. With the scan
        flip-flop's delays, uncertainty and derate, three stages leave about
@@ -99,6 +108,7 @@ whether the covering test or run exists and passes on the current design.
        LVT with SLVT only where needed.
      - placed timing of the tile at SS with scan flip-flops, clock gates,
        derate and uncertainty
+     - passes (tile sign-off setup +38.1 ps at SS)
    * - S1
      - Every M7 wire of the top runs next to a reserved track that will carry
        an L2 request wire at minimum spacing. Extraction sees empty tracks,
@@ -108,8 +118,9 @@ whether the covering test or run exists and passes on the current design.
      - No clock wire of the top is routed on M7. The top is extracted and
        timed a second time with every reserved M7 track filled by a
        switching wire.
-     - flat timing with filled M7 tracks (part of the routed top; not built
-       yet)
+     - the routed top's M7 check (no clock net has an M7 shape), and flat
+       timing with filled M7 tracks
+     - open: the M7 check passes, the timing with filled tracks is not built
    * - S2
      - An accumulator at 2^-126 plus the product 2^-80 x -2^-80 gives an
        exact sum just below 2^-126 that rounds up to 2^-126 with generator
@@ -119,6 +130,7 @@ whether the covering test or run exists and passes on the current design.
      - The flush is decided on the rounded value (specification, Number
        formats), in the RTL and the model.
      - directed case in tests/cases and bench run ``test=special``
+     - passes
    * - S3
      - The tile's supply pins are its whole M6 straps. A tile IR-drop run
        that feeds the straps along their length misses the drop along M6
@@ -126,5 +138,5 @@ whether the covering test or run exists and passes on the current design.
      - medium
      - The via-stack positions over the tile are fixed in the specification
        and the tile's IR-drop run is fed only at those points on M6.
-     - tile sign-off ir with power sources at the via stacks (routed tile;
-       not built yet)
+     - tile sign-off ir with power sources at the via stacks
+     - passes (tile IR drop 0.28% fed at the via-stack points)

@@ -404,6 +404,17 @@ beside the decoder and the drain buffer. The horizontal channels hold
 standard-cell rows with taps placed by script, because the stock tap insertion
 skips rows shorter than 14 um. The vertical channels hold wires only.
 
+The strip's cells on the nets to tile column 0 stand against the strip's east
+edge, each on the row that holds its tile pin's track: the row staging
+registers with their output inverters (the scan flip-flops have only an
+inverted output), the scan port buffers, and one receiving buffer for each
+drain chain bit, which fans out to the drain buffer's segments. They are
+fixed, repair leaves their nets alone, and the channel between the strip and
+column 0 is open only on M4 and M6, so each of these nets is a straight wire
+on its pin's track. The scan turns at the east margin join a tile's two
+chains along its east edge, about 62 um, and are the only neighbour links
+that cannot be held to the channel width plus 4 um.
+
 Tiles route on M1 to M6. The top routes on M1 to M7, and every third M7 track
 over the whole die is kept free of signal and supply shapes for the chip's L2
 request buses. No clock wire of the top is routed on M7, because every M7
@@ -494,3 +505,12 @@ skew, derate and uncertainty, because the neighbour nets leave the top no room
 for cells. In shift mode the output delay is 9715 ps. Inputs are driven by a
 BUFx2 cell and outputs load 3 fF. ``scan_en`` comes from the top's buffer tree
 with an input delay of at most 700 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d1be0d, after both levels were routed and
+signed off on it. The die outline at freeze is 313.092 x 285.39 um
+(89,353 um2), with the tile at 63.45 x 63.45 um on a 69.12 um pitch. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and is made as an ECO on the frozen design's database.

@@ -1,18 +1,18 @@
 name,figure,value
 mxu,bench_column_latency_cycles,25
 mxu,bench_products_per_cycle,60.87
-mxu,cell_area_um2,2379.37
+mxu,cell_area_um2,2403.22
 mxu,core_area_um2,89353.3
 mxu,die_area_um2,89353.3
 mxu,excepted_endpoints,0
 mxu,exceptions,2
-mxu,hold_slack_ns,0.000352
+mxu,hold_slack_ns,0.001769
 mxu,period_ns,1.111
-mxu,power_mw,107.434
-mxu,setup_slack_ns,0.131454
+mxu,power_mw,107.603
+mxu,setup_slack_ns,0.098352
 mxu,synth_cells,7968
 mxu,timed_endpoints,26796
-mxu,wire_length_um,166656
+mxu,wire_length_um,167704
 mxu_tile,bench_column_latency_cycles,25
 mxu_tile,bench_products_per_cycle,60.87
 mxu_tile,cell_area_um2,2456.56
