@@ -11,8 +11,8 @@ Clock
 ``mx_clk`` is the only clock of the block and drives no logic outside it. The
 core owns the clock-domain crossings of both streams. The block's clock tree
 starts at the ``mx_clk`` pin. Its insertion delay to the registers, measured
-on the routed top over all 45,215 flip-flops, has a mean of 366 ps at SS
-(355 to 386 ps) and 235 ps at FF (219 to 243 ps); the plan allowed about
+on the routed top over all 45,215 flip-flops, has a mean of 371 ps at SS
+(360 to 399 ps) and 238 ps at FF (221 to 245 ps); the plan allowed about
 500 ps. The
 port budgets below count from the mean clock arrival at the block's own
 registers, so the core's timing of the block must add that insertion delay to

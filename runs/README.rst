@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Figures are at SS for
-setup and FF for hold, in ps. Placement figures use estimated wires and an
-ideal clock, so hold before clock-tree synthesis and hold repair is shown only
-for reference.
+setup and FF for hold, in ps, from sign-off where the stage is GDS. Placement
+figures use estimated wires and an ideal clock, so hold before clock-tree
+synthesis and hold repair is shown only for reference. DRC counts exclude the
+markers that stock blocks also show.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +65,36 @@ for reference.
      - not run
      - not read
      - top_placement.rst
+   * - tile routing and sign-off
+     - 7bb7e29
+     - tile
+     - GDS, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,456.6
+     - tile_route.rst
+   * - top routing, first
+     - 7bb7e29
+     - top
+     - GDS, SIGNOFF PASS
+     - +131.5
+     - 0
+     - +0.35
+     - 0
+     - 0
+     - 2,379.4
+     - top_route.rst
+   * - top, strip boundary placed
+     - 75cb21b
+     - top
+     - GDS, SIGNOFF PASS
+     - +98.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,403.2
+     - top_boundary.rst, measurements.rst
