@@ -89,7 +89,7 @@ VERIFY_BUILD ?= build/verify
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
 
-.PHONY: reset-x reset-x-netlist reset-x-broken variant-2 units
+.PHONY: reset-x reset-x-netlist reset-x-final reset-x-broken variant-2 units
 
 # a run passes with exit status 0 and its pass line, else its first failures are shown
 reset_x_run = poppy sim $(POPPY_FLAGS) --top reset_x_tb $(1) $(RESET_X_BENCH) >$(2) 2>&1; status=$$?; \
@@ -131,6 +131,16 @@ reset-x-netlist: $(VERIFY_BUILD)/cells/models.f $(RESET_X_BENCH)
 	done
 	@mkdir -p $(VERIFY_BUILD)/reset_x
 	@$(call reset_x_run,-nospecify -f $(VERIFY_BUILD)/cells/models.f rtl/mxu_pkg.sv $(RESET_X_NETLISTS),$(VERIFY_BUILD)/reset_x/netlist.log)
+
+# the same check on the routed netlists, with their clock trees, hold buffers and scan chains
+RESET_X_FINAL_NETLISTS := build/top/final/mxu.v build/tile/final/mxu_tile.v
+
+reset-x-final: $(VERIFY_BUILD)/cells/models.f $(RESET_X_BENCH)
+	@for netlist in $(RESET_X_FINAL_NETLISTS); do \
+	  test -f $$netlist || { echo "$$netlist is missing: make tile-final top-final"; exit 1; }; \
+	done
+	@mkdir -p $(VERIFY_BUILD)/reset_x
+	@$(call reset_x_run,-nospecify -f $(VERIFY_BUILD)/cells/models.f rtl/mxu_pkg.sv $(RESET_X_FINAL_NETLISTS),$(VERIFY_BUILD)/reset_x/final.log)
 
 # the check itself, on a copy whose port mode gate is not opened by reset: it must fail
 RESET_X_BROKEN := $(VERIFY_BUILD)/reset_x/broken
