@@ -55,7 +55,7 @@ constraints by mode; synthesis, floorplan, pins, power grid, scan, clock
 trees, routing and GDS of both levels; sign-off of both levels; the
 project's own measurements (flat timing, skew and insertion, cell shares, M7
 tracks, neighbour nets, outline); the four-state reset check; the scan shift
-simulation (SCAN_STATUS).
+simulation through all six chains of the final netlists.
 
 Open:
 - Timing with every reserved M7 track filled by a switching wire (review case
