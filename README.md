@@ -64,6 +64,12 @@ Open:
   are not held to the neighbour-net length rule, which they cannot meet.
 - One mutant survives in the column maximum of a north-row tile, where both
   compare inputs are the same value and no input can show it.
+- `make signoff` has not yet been run end to end from a clean checkout in one
+  call. The signed-off layouts were built with the same targets, stage by
+  stage, and the sign-off runs and measurements above were made on them.
+- The top's hold margin is thin (+1.8 ps at FF), and the strip's clock offset
+  against the array moved between 21 and 34 ps at SS from one build to the
+  next.
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
   check passes (35 ps at the top).
