@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 16000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,3 +60,8 @@ min = 59.0
 [[goal]]
 figure = "bench_column_latency_cycles"
 max = 30
+
+[[goal]]
+figure = "die_area_um2"
+min = 89353.0
+max = 89354.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 29400
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,8 @@ name = "mx_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 4025.5
+max = 4026.3
