@@ -9,14 +9,15 @@ set margin [ord::microns_to_dbu 1.0]
 # west and east edges
 # Each slot holds a west pin and its east partner at the same height, so that facing pins of
 # neighbouring tiles share a track. Slots alternate between M4 and M6; an M6 slot that meets a
-# supply strap moves to M4.
-set pairs [list {scan_in_e scan_out_e}]
+# supply strap moves to M4. The two scan chains take the first two slots, so that the turn from
+# scan_out_e into scan_in_w at the east margin, and the strip's two scan links on the west, are
+# short wires between adjacent pins.
+set pairs [list {scan_in_e scan_out_e} {scan_out_w scan_in_w}]
 foreach {west east} {ab_in ab_out ab_ctl_in ab_ctl_out mx_rst_n rst_n_east dn_out dn_in dn_out_tag dn_in_tag} {
   foreach west_bit [port_bits $block $west] east_bit [port_bits $block $east] {
     lappend pairs [list $west_bit $east_bit]
   }
 }
-lappend pairs {scan_out_w scan_in_w}
 
 set layer_tracks(M4) [layer_tracks $block M4]
 set layer_tracks(M6) [layer_tracks $block M6]
