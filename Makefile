@@ -49,7 +49,7 @@ pictures: build/top/place/mxu.def build/tile/place/mxu_tile.def
 .PHONY: pictures-routed
 pictures-routed: build/top/final/mxu.def build/tile/final/mxu_tile.def
 	@mkdir -p build/pictures
-	$(call picture,build/top/final/mxu.def,build/pictures/mxu_routed.png,700,build/top/views/mxu_tile.lef)
+	$(call picture,build/top/final/mxu.def,build/pictures/mxu_routed.png,700,build/tile/views/mxu_tile.lef)
 	$(call picture,build/tile/final/mxu_tile.def,build/pictures/mxu_tile_routed.png,500,)
 
 # hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels

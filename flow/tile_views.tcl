@@ -24,8 +24,39 @@ read_spef $spef
 
 file mkdir [file dirname $::env(VIEW_LIB)]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name mxu_tile $::env(VIEW_LIB)
+# The abstract's obstructions reach 23 nm past the north and south edges, over the M5 pins there,
+# and the top's router then finds no way into those pins (DRT-0073). They are clipped to the
+# outline, so that the top and the hand-off read the same LEF.
+proc clip_obstructions { source target } {
+  set in [open $source]
+  set lines [split [read -nonewline $in] \n]
+  close $in
+  set out [open $target w]
+  set obstructions 0
+  set clipped 0
+  foreach line $lines {
+    regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set obstructions 1
+    } elseif { $obstructions && [regexp {^\s*END\s*$} $line] } {
+      set obstructions 0
+    } elseif { $obstructions && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2] } {
+      set box [list [expr { max(0, min($width, $x1)) }] [expr { max(0, min($height, $y1)) }] \
+        [expr { max(0, min($width, $x2)) }] [expr { max(0, min($height, $y2)) }]]
+      if { $box ne [list $x1 $y1 $x2 $y2] } {
+        incr clipped
+      }
+      set line "$lead[join $box { }] ;"
+    }
+    puts $out $line
+  }
+  close $out
+  puts "views: $clipped obstructions clipped to the outline"
+}
+
 if { [info exists ::env(VIEW_LEF)] } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF).bloated
+  clip_obstructions $::env(VIEW_LEF).bloated $::env(VIEW_LEF)
 }
 
 # figures at this corner

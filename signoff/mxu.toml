@@ -16,7 +16,7 @@ sdc = ["constraints/mxu_shift.sdc"]
 
 [[macro]]
 name = "mxu_tile"
-lef = "build/top/views/mxu_tile.lef"
+lef = "build/tile/views/mxu_tile.lef"
 gds = "build/tile/final/mxu_tile.gds"
 lib = { slow = "build/tile/views/mxu_tile_ss.lib", typical = "build/tile/views/mxu_tile_tt.lib", fast = "build/tile/views/mxu_tile_ff.lib" }
 

@@ -8,12 +8,10 @@ export SYNTH_NETLIST_FILES = $(PROJECT)/build/top/synth/mxu.v
 export SDC_FILE = $(PROJECT)/constraints/mxu_flow.sdc
 
 # libraries, with the tile's views
-# The tile's LEF is read as a copy whose obstructions stop at the tile's outline, made by the top's
-# make include, so that the router reaches the tile's M5 pins on its north and south edges.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PROJECT)/build/top/views/mxu_tile.lef
+export ADDITIONAL_LEFS = $(PROJECT)/build/tile/views/mxu_tile.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PROJECT)/build/tile/views/mxu_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT)/build/tile/views/mxu_tile_ff.lib
 
