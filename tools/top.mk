@@ -10,13 +10,6 @@ CTS_ARGS_mxu := -sink_clustering_enable -repair_clock_nets -max_skew 30
 # stopped at its limit of 3,616 cells, 11% of the top's cell area.
 DONT_USE_mxu := $(DONT_USE_mxu_tile)
 
-# the tile's LEF as the top reads it, its obstructions clipped to the tile's outline
-build/top/views/mxu_tile.lef: build/tile/views/mxu_tile.lef flow/top_tile_lef.tcl
-	@mkdir -p build/top/views
-	tclsh flow/top_tile_lef.tcl $< $@
-
-build/top/place/mxu.def build/top/place/mxu.odb: build/top/views/mxu_tile.lef
-
 # the bump points that the power grid step found, for the sources of signoff/mxu.toml
 build/top/place/feed_points.toml: build/top/place/mxu.odb
 	cp $(call reports,top,mxu)/feed_points.toml $@
@@ -73,4 +66,4 @@ top-route: $(top_results)/5_route.odb
 top-final: $(TOP_FINAL)
 
 # sign-off's early check reads the tile's LEF as the top's layout does
-early-top: build/top/views/mxu_tile.lef
+early-top: build/tile/views/mxu_tile.lef
