@@ -92,7 +92,7 @@ a line `N passed, N failed`.
 `build/handoff`), runs the sign-off command on the tile and then the top, and
 runs the project's own measurements, the scan shift simulation and the reset
 check on the final netlists. Other targets: `synth-tile`, `tile-final`,
-`tile-views`, `synth-top`, `top-final`, `bench`, `bench-poppy`, `variant-2`,
+`tile-views`, `synth-top`, `top-final`, `bench`, `bench-crosscheck`, `variant-2`,
 `reset-x`, `scan-shift`, `measure`, `pictures`.
 
 The project needs the installed tools listed in
