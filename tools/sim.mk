@@ -34,7 +34,7 @@ case_plusargs = n=0; args=; for file in $(CASE_FILES); do args="$$args +case$$n=
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS)
 POPPY_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
 
-.PHONY: model-cases model-cases-poppy bench bench-poppy bench-build
+.PHONY: model-cases model-cases-crosscheck bench bench-crosscheck bench-build
 
 # model: hand-worked cases, then random cases against exact arithmetic
 $(SIM_BUILD)/cases/Vmodel_cases_tb: rtl/mxu_pkg.sv $(MODEL_FILES) tests/model_cases_tb.sv
@@ -49,7 +49,7 @@ model-cases: $(SIM_BUILD)/cases/Vmodel_cases_tb
 	  $< +random=$(MODEL_RANDOM_COUNT) +seed=$$seed | python3 tests/check_model.py || exit 1; \
 	done
 
-model-cases-poppy:
+model-cases-crosscheck:
 	$(case_plusargs); poppy sim $(POPPY_FLAGS) --top model_cases_tb rtl/mxu_pkg.sv $(MODEL_FILES) tests/model_cases_tb.sv $$args
 
 # testbench: one build, then every run with the period added last
@@ -73,7 +73,7 @@ bench: $(SIM_BUILD)/verilator/Vmxu_tb
 	  [ $$verdict = PASS ] || grep -m1 'BENCH FAIL' $(SIM_BUILD)/$$run.log; \
 	done; exit $$status
 
-bench-poppy:
+bench-crosscheck:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  poppy sim $(POPPY_FLAGS) --top mxu_tb -v $(ICG_MODEL) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
