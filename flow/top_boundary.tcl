@@ -285,7 +285,8 @@ global_connect
 # pushed links off their tracks. Every routing layer but M4 and M6 is closed in the channel, so
 # each link reaches its pin's layer inside the strip and crosses on the pin's own track. The
 # closures keep off the M5 supply straps, and on M7 they cover the open tracks alone, so that the
-# held ones stay free of every shape.
+# held ones stay free of every shape. The M7 track whose wire would reach past the strip's edge is
+# closed too: a jog on it crossed into the channel by 6 nm.
 proc boundary::close_span { block layer left right bottom top } {
   if { $right > $left } {
     odb::dbObstruction_create $block $layer $left $bottom $right $top
@@ -324,7 +325,7 @@ foreach tile $column {
   set half [expr { [$m7 getWidth] / 2 }]
   set runs {}
   foreach x [lsort -integer [[$block findTrackGrid $m7] getGridX]] {
-    if { $x < $strip_edge || $x > [$box xMin] } {
+    if { $x + $half <= $strip_edge || $x > [$box xMin] } {
       continue
     }
     if { [llength $runs] && $x - [lindex $runs end end] == [$m7 getPitch] } {
