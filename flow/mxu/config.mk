@@ -55,10 +55,12 @@ export TILE_FIGURES_SS = $(PROJECT)/build/tile/views/mxu_tile_ss_figures.txt
 export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 
 # repair
-# Hold is repaired 2 ps past zero at both corners. The last repair, on the routed top, reads
-# extracted parasitics as sign-off does; it takes the same margin under a name of its own, because
-# the flow drops HOLD_SLACK_MARGIN before detailed routing.
-export HOLD_SLACK_MARGIN = 2
+# Hold is repaired 6 ps past zero at both corners. Two builds of one commit are identical, so the
+# margin covers what differs between the repair's timing and sign-off's: the extraction's via
+# resistances, and fast-corner hold read in a session that holds both corners. The last repair, on
+# the routed top, takes the same margin under a name of its own, because the flow drops
+# HOLD_SLACK_MARGIN before detailed routing.
+export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # routing
