@@ -398,6 +398,11 @@ south col_out, col_out_tag at the x of their north partners, mx_clk and      M5
       scan_en at the middle
 ===== ====================================================================== ========
 
+The two scan chains take the two top slots of the west and east edges, so
+``scan_in_e`` sits beside ``scan_out_w`` on the west and ``scan_out_e`` beside
+``scan_in_w`` on the east. Every other west pin and its east partner share a
+slot below them.
+
 At the top, each op_data A pair enters at the height of its tile row, and B,
 the control pins and the drain pins enter near the middle of the west edge,
 beside the decoder and the drain buffer. The horizontal channels hold
@@ -411,9 +416,14 @@ inverted output), the scan port buffers, and one receiving buffer for each
 drain chain bit, which fans out to the drain buffer's segments. They are
 fixed, repair leaves their nets alone, and the channel between the strip and
 column 0 is open only on M4 and M6, so each of these nets is a straight wire
-on its pin's track. The scan turns at the east margin join a tile's two
-chains along its east edge, about 62 um, and are the only neighbour links
-that cannot be held to the channel width plus 4 um.
+on its pin's track. The scan turns at the east margin join ``scan_out_e`` to
+``scan_in_w`` of the same tile, on adjacent slots, so each turn is a short
+wire in the margin and is held to the channel width plus 4 um like every
+other neighbour net.
+
+No cell of the top is placed on a net between two tiles. Such nets are kept
+from placement's and repair's buffering from the floorplan on, because each is
+a straight wire across a channel and any hold padding belongs inside the tile.
 
 Tiles route on M1 to M6. The top routes on M1 to M7, and every third M7 track
 over the whole die is kept free of signal and supply shapes for the chip's L2
@@ -438,6 +448,15 @@ array. Two adjacent tiles' edge registers can therefore be 50 ps apart. With
 5% derate on the unshared clock path (about 20 ps at FF) and 8 ps of hold
 uncertainty, a tile input's hold budget covers about 80 ps of skew, padded
 inside the tile, because the neighbour nets leave the top no room for cells.
+
+The top's hold repair works to 6 ps past zero at SS and FF. Two builds of the
+top from one commit give the same database, so the margin has no build-to-build
+spread to cover. It covers the difference between the repair's own timing and
+sign-off's, which extracts with other via resistances and times the fast
+corner in a session of its own (0.2 ps on the last build, and up to 6 ps of
+fast-corner hold in a session that holds both corners). The strip's clock
+offset against the array follows the tile's insertion delay in its view, so it
+moves only when the tile is rebuilt with other content.
 
 Power
 -----

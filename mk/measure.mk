@@ -109,6 +109,7 @@ measure-tests: measure-dry-inputs
 	@$(call bad_layout,hold,build/tile/place/mxu_tile.def)
 	@$(call bad_layout,channel_routes,build/top/place/mxu.def)
 	@$(call bad_layout,detour,build/top/place/mxu.def)
+	@$(call bad_layout,long_turn,build/top/place/mxu.def)
 	@$(call bad_layout,off_track,build/top/place/mxu.def)
 	@tclsh tests/measure/slow_wire.tcl $(MEASURE_DRY)/mxu.spef $(MEASURE_BAD)/slow_wire.spef 'u_tile_1_0:col_in[5]' 20000
 	@$(call expect_failure,m7,measure-m7,MEASURE_TOP_DEF=$(MEASURE_BAD)/m7.def,M7 shapes on held tracks)
@@ -121,6 +122,7 @@ measure-tests: measure-dry-inputs
 		grep -q "^PASS neighbour nets .*$$rule" $(MEASURE_BAD)/channel_routes.out \
 		|| { echo "MISS channel_routes: straight wires fail '$$rule'"; exit 1; }; done; echo "straight channel wires pass"
 	@$(call expect_failure,detour,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/detour.def,neighbour nets longer than)
+	@$(call expect_failure,long_turn,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/long_turn.def,neighbour nets longer than)
 	@$(call expect_failure,off_track,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/off_track.def,neighbour nets whose pins do not face)
 	@$(call expect_failure,slow_wire,measure-flat-timing-SS,$(MEASURE_DRY_SETTINGS) MEASURE=$(MEASURE_BAD)/slow_wire \
 		MEASURE_TOP_SPEF=$(MEASURE_BAD)/slow_wire.spef MEASURE_FLAGS="MEASURE_DRY_RUN=1 MEASURE_IDEAL_CLOCKS=1",setup at SS on 48 neighbour pairs)

@@ -65,7 +65,17 @@ foreach row {0 1 2 3} {
     }
   }
 }
-puts "[llength $links] nets between tiles, [llength $strip_links] between the strip and tile column 0"
+# scan turns at the east margin: scan_out_e of each east tile into scan_in_w of the same tile
+set turns {}
+foreach row {0 1 2 3} {
+  set out [[tile $row 3] findITerm scan_out_e]
+  set in [[tile $row 3] findITerm scan_in_w]
+  if { $out eq "NULL" || $in eq "NULL" } {
+    give_up "tile ($row, 3) has no scan_out_e or scan_in_w pin"
+  }
+  lappend turns [list $out $in]
+}
+puts "[llength $links] nets between tiles, [llength $strip_links] between the strip and tile column 0, [llength $turns] scan turns"
 
 proc pin_of { iterm } {
   set box [$iterm getBBox]
@@ -90,6 +100,11 @@ foreach link $links {
 foreach iterm $strip_links {
   if { [$iterm getNet] ne "NULL" } {
     dict set wanted [[$iterm getNet] getName] 1
+  }
+}
+foreach turn $turns {
+  if { [[lindex $turn 0] getNet] ne "NULL" } {
+    dict set wanted [[[lindex $turn 0] getNet] getName] 1
   }
 }
 set routes [routed_shapes $block $def {} $wanted]
@@ -223,8 +238,39 @@ foreach iterm $strip_links {
   }
 }
 
+# scan turns: one net between the two pins, held to the column channel plus 4 um like the nets
+# between tiles, and inside the margin east of the tile, within the tile's height
+set margin_east [[$block getDieArea] xMax]
+foreach turn $turns {
+  lassign $turn driver receiver
+  set net [$driver getNet]
+  set label "[full_name $driver] to [full_name $receiver]"
+  if { $net eq "NULL" || $net ne [$receiver getNet] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] } {
+    miss not_two_pin "$label is not one net joining the two pins alone"
+    continue
+  }
+  if { ![dict exists $routes [$net getName]] } {
+    miss unrouted "$label has no routed wire"
+    continue
+  }
+  set shapes [dict get $routes [$net getName]]
+  set length [routed_length $shapes x -1000000000 1000000000]
+  if { $length > [lindex $worst_length 0] } {
+    set worst_length [list $length $label $channel_x]
+  }
+  if { $length > $channel_x + [ord::microns_to_dbu 4.0] } {
+    miss too_long [format "%s is %.3f um long, against a channel of %.3f um" $label [um $length] [um $channel_x]]
+  }
+  set tile_box [[$driver getInst] getBBox]
+  set beyond [outside_by $shapes [list [expr { [$tile_box xMax] - [ord::microns_to_dbu 1.0] }] [$tile_box yMin] \
+    $margin_east [$tile_box yMax]]]
+  if { $beyond > 0 } {
+    miss outside [format "%s reaches %.3f um outside the east margin" $label [um $beyond]]
+  }
+}
+
 # figures
-set total [expr { [llength $links] + [llength $strip_links] }]
+set total [expr { [llength $links] + [llength $strip_links] + [llength $turns] }]
 dict for { kind count } $counts {
   puts [format "  %-12s %5d of %d nets" $kind $count $total]
 }

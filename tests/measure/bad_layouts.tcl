@@ -60,7 +60,7 @@ switch $::env(BAD_KIND) {
       odb::dbInst_create $block $master hold[expr { 900000 + $i }]
     }
   }
-  channel_routes - detour - off_track {
+  channel_routes - detour - long_turn - off_track {
     # straight wires between the facing pins of every two-pin net between tiles, and from each pin of
     # tile column 0 west to the strip
     set strip_edge [expr { [[[$block findInst u_tile_0_0] getBBox] xMin] - ([[[$block findInst u_tile_0_1] getBBox] xMin] \
@@ -94,6 +94,17 @@ switch $::env(BAD_KIND) {
       set north [expr { $y0 + [ord::microns_to_dbu 6.0] }]
       draw $net [list [list $layer [list $x0 $y0] [list $middle $y0]] [list M5 [list $middle $y0] [list $middle $north]] \
         [list $layer [list $middle $north] [list $x1 $north]]]
+    }
+    if { $::env(BAD_KIND) eq "long_turn" } {
+      # the scan turn of row 2 runs 2 um east into the margin, 6 um south and back
+      set tile [$block findInst u_tile_2_3]
+      set net [[$tile findITerm scan_out_e] getNet]
+      lassign [pin_centre [$tile findITerm scan_out_e]] layer_out x0 y0
+      lassign [pin_centre [$tile findITerm scan_in_w]] layer_in x1 y1
+      set east [expr { $x0 + [ord::microns_to_dbu 2.0] }]
+      set south [expr { $y0 - [ord::microns_to_dbu 6.0] }]
+      draw $net [list [list $layer_out [list $x0 $y0] [list $east $y0]] \
+        [list M5 [list $east $y0] [list $east $south] [list $east $y1]] [list $layer_in [list $east $y1] [list $x1 $y1]]]
     }
     if { $::env(BAD_KIND) eq "off_track" } {
       # tile (2, 2) raised by 0.144 um, off the tracks of its east and west neighbours
