@@ -22,7 +22,11 @@ proc give_up { text } {
   exit 1
 }
 
-foreach name {MEASURE_TOP_NETLIST MEASURE_TILE_NETLIST MEASURE_TOP_SPEF MEASURE_TILE_SPEF MEASURE_SDC} {
+# The tiles are timed by their netlist and parasitics, or by a Liberty view where MEASURE_TILE_LIB
+# names one.
+set tile_lib [expr { [info exists ::env(MEASURE_TILE_LIB)] ? $::env(MEASURE_TILE_LIB) : "" }]
+set inputs [expr { $tile_lib eq "" ? {MEASURE_TILE_NETLIST MEASURE_TILE_SPEF} : {MEASURE_TILE_LIB} }]
+foreach name [concat MEASURE_TOP_NETLIST MEASURE_TOP_SPEF MEASURE_SDC $inputs] {
   if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
     give_up "$name names no readable file: [expr { [info exists ::env($name)] ? $::env($name) : {unset} }]"
   }
@@ -50,8 +54,14 @@ foreach vt {LVT SLVT RVT} {
   }
 }
 
-# flat netlist
-read_verilog $::env(MEASURE_TILE_NETLIST)
+# flat netlist, or the top's with the tiles' view
+if { $tile_lib eq "" } {
+  read_verilog $::env(MEASURE_TILE_NETLIST)
+} elseif { [catch { read_liberty $tile_lib } message] } {
+  give_up "the tile's view $tile_lib does not read: $message"
+} else {
+  note "tiles timed by their Liberty view $tile_lib"
+}
 read_verilog $::env(MEASURE_TOP_NETLIST)
 if { [catch { link_design mxu } message] || [info commands ::sta::top_instance] eq "" } {
   give_up "the netlists do not link as mxu: $message"
@@ -59,7 +69,7 @@ if { [catch { link_design mxu } message] || [info commands ::sta::top_instance] 
 set tiles {}
 foreach cell [get_cells u_tile_*] {
   if { [regexp {^u_tile_([0-9]+)_([0-9]+)$} [get_full_name $cell] -> row column]
-       && [get_property $cell ref_name] eq "mxu_tile" && ![$cell is_leaf] } {
+       && [get_property $cell ref_name] eq "mxu_tile" && [$cell is_leaf] == ($tile_lib ne "") } {
     dict set tiles $row $column [get_full_name $cell]
   }
 }
@@ -102,9 +112,11 @@ proc read_parasitics { file args } {
 }
 
 read_parasitics $::env(MEASURE_TOP_SPEF)
-dict for { row columns } $tiles {
-  dict for { column instance } $columns {
-    read_parasitics $::env(MEASURE_TILE_SPEF) -path $instance
+if { $tile_lib eq "" } {
+  dict for { row columns } $tiles {
+    dict for { column instance } $columns {
+      read_parasitics $::env(MEASURE_TILE_SPEF) -path $instance
+    }
   }
 }
 # A driver whose net has no load, such as an adder's unused carry output, needs no parasitics.

@@ -5,75 +5,17 @@ set out [open $report w]
 puts $out "flat timing of mxu at $corner, func mode"
 close $out
 
-# neighbour pairs, as driver and receiver
-# East: A, B, control, reset and scan e. West: drain chain and scan w. South: column path. The
-# east margin turns each row's scan chain from scan_out_e back into scan_in_w of the same tile.
-set pairs {}
-dict for { row columns } $tiles {
-  dict for { column instance } $columns {
-    if { [dict exists $columns [expr { $column + 1 }]] } {
-      set east [dict get $columns [expr { $column + 1 }]]
-      lappend pairs [list east $instance $east] [list west $east $instance]
-    } else {
-      lappend pairs [list turn $instance $instance]
-    }
-    if { [dict exists $tiles [expr { $row + 1 }] $column] } {
-      lappend pairs [list south $instance [dict get $tiles [expr { $row + 1 }] $column]]
-    }
-  }
-  set first [dict get $columns 0]
-  lappend pairs [list strip_to_tile strip $first] [list tile_to_strip $first strip]
-}
-
-set pin_names {
-  east {{ab_out ab_ctl_out rst_n_east scan_out_e} {ab_in ab_ctl_in mx_rst_n scan_in_e}}
-  west {{dn_out dn_out_tag scan_out_w} {dn_in dn_in_tag scan_in_w}}
-  turn {{scan_out_e} {scan_in_w}}
-  south {{col_out col_out_tag} {col_in col_in_tag}}
-  strip_to_tile {{} {ab_in ab_ctl_in mx_rst_n scan_in_e}}
-  tile_to_strip {{dn_out dn_out_tag scan_out_w} {}}
-}
-
-proc tile_pins { instance names } {
-  set pins {}
-  foreach name $names {
-    lappend pins {*}[get_pins -quiet $instance/$name] {*}[get_pins -quiet $instance/$name\[*\]]
-  }
-  return $pins
-}
-
-# the strip's registers: every register of the top level outside the tiles
-set strip_clock_pins {}
-set strip_data_pins {}
-foreach pin [all_registers -clock_pins] {
-  if { ![string match u_tile_*/* [get_full_name $pin]] } {
-    lappend strip_clock_pins $pin
-  }
-}
-foreach pin [all_registers -data_pins] {
-  if { ![string match u_tile_*/* [get_full_name $pin]] } {
-    lappend strip_data_pins $pin
-  }
-}
+source [file join [file dirname [info script]] neighbour_pairs.tcl]
+set pairs [neighbour_pairs $tiles]
+lassign [strip_registers] strip_clock_pins strip_data_pins
 if { ![llength $strip_clock_pins] } {
   give_up "no register of the strip was found"
 }
 
 # worst path of a pair: slack in ps, start and end, or nothing
-# A tile's output pin and its partner's input pin lie on one wire, where the timer matches only the
-# first of two -through points, so a pair between tiles is found through the receiving pins alone.
-# Each receiving edge has one neighbour, and the start of the path shows that it is the driver.
 proc worst_path { kind driver receiver side } {
-  global pin_names strip_clock_pins strip_data_pins report
-  lassign [dict get $pin_names $kind] out_names in_names
-  set arguments [list -path_delay $side]
-  if { $driver eq "strip" } {
-    lappend arguments -from $strip_clock_pins -through [tile_pins $receiver $in_names]
-  } elseif { $receiver eq "strip" } {
-    lappend arguments -through [tile_pins $driver $out_names] -to $strip_data_pins
-  } else {
-    lappend arguments -through [tile_pins $receiver $in_names]
-  }
+  global strip_clock_pins strip_data_pins report
+  set arguments [pair_path_arguments $kind $driver $receiver $side $strip_clock_pins $strip_data_pins]
   set ends [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1]
   if { ![llength $ends] } {
     return {}
@@ -91,6 +33,16 @@ proc worst_path { kind driver receiver side } {
 }
 
 set sides [expr { $corner eq "SS" ? {max min} : {min} }]
+
+# one side alone, for parasitics that are worst case for that side only
+if { [info exists ::env(MEASURE_CHECK)] && $::env(MEASURE_CHECK) ne "" } {
+  set side [expr { $::env(MEASURE_CHECK) eq "setup" ? "max" : $::env(MEASURE_CHECK) eq "hold" ? "min" : "" }]
+  if { $side ni $sides } {
+    give_up "MEASURE_CHECK $::env(MEASURE_CHECK) is not a check made at $corner"
+  }
+  set sides [list $side]
+  note "$::env(MEASURE_CHECK) only"
+}
 set worst {}
 set missing 0
 foreach pair $pairs {
