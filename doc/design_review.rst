@@ -115,12 +115,15 @@ whether the covering test or run exists and passes on the current design.
        so the coupling onto the strip's vertical buses and any M7 clock wire
        is missing from sign-off.
      - medium
-     - No clock wire of the top is routed on M7. The top is extracted and
-       timed a second time with every reserved M7 track filled by a
-       switching wire.
-     - the routed top's M7 check (no clock net has an M7 shape), and flat
-       timing with filled M7 tracks
-     - open: the M7 check passes, the timing with filled tracks is not built
+     - No clock wire of the top is routed on M7. The top and the tile are
+       extracted and timed a second time with a wire on every reserved M7
+       track, its coupling doubled for setup and dropped for hold, less the
+       clock bound (specification, Reserved M7 tracks).
+     - the routed top's M7 check (no clock net has an M7 shape), and
+       ``make m7-filled``: flat setup at SS and hold at SS and FF with
+       filled tracks
+     - fails: hold at FF +1.7 ps less a clock bound of 5.6 ps. Setup at SS
+       (+36.9 ps) and hold at SS (+19.6 ps) pass with a bound of 8.7 ps
    * - S2
      - An accumulator at 2^-126 plus the product 2^-80 x -2^-80 gives an
        exact sum just below 2^-126 that rounds up to 2^-126 with generator

@@ -431,6 +431,38 @@ request buses. No clock wire of the top is routed on M7, because every M7
 track next to a reserved one will have an L2 wire beside it. M8 and M9 carry
 the top's supply straps.
 
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The reserved tracks lie at x = 0.016 + 0.192 k um from the die's west edge.
+Tile origins are multiples of 0.192 um from that edge, so every tile sees the
+reserved tracks at the same offsets and one tile extraction serves all sixteen
+instances.
+
+Sign-off extracts both levels with the reserved tracks empty. A second flat
+timing run therefore puts a minimum-width M7 wire on every reserved track,
+over the full height of the die and of the tile, extracts both levels with
+every coupling capacitance kept, and takes each of these wires as an L2 wire
+switching in the worst direction. Coupling between a design net and an L2 wire
+counts twice for setup (opposite transition) and not at all for hold (same
+transition). Coupling between two design nets is grounded once, as in
+sign-off.
+
+Launch and capture clocks share the tree, so no single factor bounds both.
+The timing runs keep a factor of 1 on clock nets, and the clock arrival at
+every register clock pin is also found with factors 0 and 2 on the clock nets.
+Each of the 2,000 worst paths of every path group then loses its own worst
+clock movement from factor 1: for setup the launch pin's late arrival at
+factor 2 and the capture pin's early arrival at factor 0, and the reverse for
+hold. Paths beyond those listed lose twice the largest movement of any pin.
+This is pessimistic where the two clock pins share part of the tree, since an
+L2 wire cannot be in two states under one clock edge. Setup at SS and hold at
+SS and FF each pass when every bounded slack is at least zero. Port paths are
+included, with their input and output delays held fixed.
+
+The tile's M6 under the top's own M7 wires is not counted, by this run or by
+sign-off, because neither level's extraction sees the other's wires.
+
 Clocking
 --------
 
