@@ -34,6 +34,8 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/top.mk
 -include mk/measure.mk
+-include mk/handoff.mk
+-include mk/m7_filled.mk
 -include tools/scan.mk
 
 # layout pictures for the run records
@@ -52,24 +54,51 @@ pictures-routed: build/top/final/mxu.def build/tile/final/mxu_tile.def
 	$(call picture,build/top/final/mxu.def,build/pictures/mxu_routed.png,700,build/tile/views/mxu_tile.lef)
 	$(call picture,build/tile/final/mxu_tile.def,build/pictures/mxu_tile_routed.png,500,)
 
-# hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of both levels
+# hand-off: both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, sign-off's parasitics by
+# corner, the constraints of each mode, the flat timing reports and the report with the reserved M7
+# tracks filled, with a manifest of where each file comes from and what checked it
+# A missing report is made by its own target; a check that fails there leaves its verdict in the
+# manifest, and make signoff fails on it.
 HANDOFF := build/handoff
+HANDOFF_REPORTS := build/signoff/mxu_tile/report.json build/signoff/mxu/report.json \
+	build/measure/flat_timing_SS.rpt build/measure/flat_timing_FF.rpt build/m7_filled/report.txt \
+	build/views/check_block_lef.log build/views/view_match/view_match.txt
+
+build/signoff/mxu_tile/report.json: $(TILE_FINAL) $(TILE_VIEWS)
+	-signoff run signoff/mxu_tile.toml -j $(NUM_CORES)
+
+build/signoff/mxu/report.json: $(TOP_FINAL) build/signoff/mxu_tile/report.json
+	-signoff run signoff/mxu.toml -j $(NUM_CORES)
+
+build/measure/flat_timing_SS.rpt build/measure/flat_timing_FF.rpt: build/measure/flat_timing_%.rpt: \
+		build/signoff/mxu/report.json
+	-$(MAKE) --no-print-directory measure-flat-timing-$*
+
+build/m7_filled/report.txt: build/signoff/mxu/report.json
+	-$(MAKE) --no-print-directory m7-filled
+
+build/views/check_block_lef.log: $(BLOCK_VIEW_FILES)
+	-$(MAKE) --no-print-directory check-block-lef
+
+build/views/view_match/view_match.txt: build/signoff/mxu/report.json $(TILE_VIEWS)
+	-$(MAKE) --no-print-directory view-match
 
 .PHONY: handoff
-handoff: build/top/final/mxu.gds build/tile/final/mxu_tile.gds $(TILE_VIEWS)
-	@mkdir -p $(HANDOFF)
+handoff: $(TOP_FINAL) $(TILE_FINAL) $(TILE_VIEWS) $(BLOCK_VIEW_FILES) $(HANDOFF_REPORTS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp build/top/final/mxu.gds build/top/final/mxu.v build/top/final/mxu.def $(HANDOFF)/
-	cp $(top_results)/6_final.spef $(HANDOFF)/mxu.spef
 	cp build/tile/final/mxu_tile.gds build/tile/final/mxu_tile.v $(HANDOFF)/
-	cp $(tile_results)/6_final.spef $(HANDOFF)/mxu_tile.spef
-	cp $(TILE_VIEWS) $(HANDOFF)/
-	cp constraints/mxu_func.sdc constraints/mxu_shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $(TILE_VIEWS) $(BLOCK_VIEW_FILES) $(HANDOFF)/
+	for corner in SS TT FF; do cp build/signoff/mxu/parasitics/$$corner.spef $(HANDOFF)/mxu_$$corner.spef \
+		&& cp build/signoff/mxu_tile/parasitics/$$corner.spef $(HANDOFF)/mxu_tile_$$corner.spef || exit 1; done
+	cp constraints/mxu_func.sdc constraints/mxu_shift.sdc constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc \
+		constraints/mxu_tile_drivers.sdc $(HANDOFF)/
+	cp build/measure/flat_timing_SS.rpt build/measure/flat_timing_FF.rpt $(HANDOFF)/
+	cp build/m7_filled/report.txt $(HANDOFF)/m7_filled_report.txt
+	@$(MAKE) --no-print-directory handoff-manifest
 
-# the whole sign-off: every level to GDS, the sign-off command at each level, then the
-# project's own measurements
+# the whole sign-off in one call: both levels to GDS with their views, the sign-off command at each
+# level, the project's own checks and the hand-off, each step timed in build/signoff-steps
 .PHONY: signoff
-signoff: handoff
-	signoff run signoff/mxu_tile.toml -j $(NUM_CORES)
-	signoff run signoff/mxu.toml -j $(NUM_CORES)
-	$(MAKE) measure scan-shift reset-x-final
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/full_signoff.sh
