@@ -26,6 +26,9 @@ TILE_VIEWS := build/tile/views/mxu_tile.lef build/tile/views/mxu_tile_ss.lib bui
 RTL_PKG := rtl/mxu_pkg.sv
 RTL_FILES = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
+# the layout tool, for scripts that read its databases
+LAYOUT_TOOL := $(shell command -v laypnr)
+
 # synthesis by gatesyn
 synth_run = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(4)" \
 	SYNTH_LIBS="$(SS_LIBS) $(5)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
