@@ -136,7 +136,7 @@ m7-filled-tests: $(M7_FILLED)/layout/mxu_filled.spef $(M7_FILLED)/clock_nets/mxu
 	@for part in layout setup hold clock0 plain; do ln -s $(abspath $(M7_FILLED))/$$part $(M7_FILLED_BAD)/shift/$$part; done
 	@awk 'NF == 3 { $$2 += 500 } { print }' $(M7_FILLED)/clock2/SS.arrivals > $(M7_FILLED_BAD)/shift/clock2/SS.arrivals
 	@tclsh scripts/m7_filled_summary.tcl $(M7_FILLED_BAD)/shift setup:SS:setup > $(M7_FILLED_BAD)/shift.out 2>&1; \
-		$(call m7_expect_failure,shift,setup at SS with filled M7 tracks)
+		$(call m7_expect_failure,shift,setup at SS with filled M7 tracks (data x2$(comma) clock x1): worst slack -)
 	@$(MAKE) --no-print-directory -j 2 $(M7_FILLED)/factor200/SS.log $(M7_FILLED)/factor200/SS.paths
 	@tclsh scripts/m7_filled_summary.tcl $(M7_FILLED) factor200:SS:setup > $(M7_FILLED_BAD)/factor200.out 2>&1; \
-		$(call m7_expect_failure,factor200,setup at SS with filled M7 tracks)
+		$(call m7_expect_failure,factor200,setup at SS with filled M7 tracks (data x200$(comma) clock x1): worst slack -)

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] measure_flat_design.tcl]
 
 # clock pins of every register and clock gate, and the cells behind each tile's clock pin
+# The timer does not count the integrated clock gates as registers, so their clock pins are added.
 set pins [all_registers -clock_pins]
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  lappend pins {*}[get_pins -quiet [get_full_name $gate]/CLK]
+}
 dict for { row columns } $tiles {
   dict for { column instance } $columns {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/mx_clk]] {
