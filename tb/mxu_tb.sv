@@ -709,6 +709,40 @@ module mxu_tb;
     end
   endtask
 
+  // Column sums of row 0 and row 1 in every column, in both row orders. The first is
+  // 1 + 2^-5 x (1 + 2^-19 + 2^-21), a tie but for the sticky bit of an alignment by 5.
+  // The second is (2 - 2^-23) + 1.5 x 2^-24, whose round up carries into the exponent.
+  task automatic column_rounding_products();
+    bit [15:0] a [8];
+    bit [15:0] greater [3];
+    bit [15:0] lesser [3];
+    for (int trial = 0; trial < 2; trial++) begin
+      greater[2] = 16'h0;
+      if (trial == 0) begin
+        greater[0] = mxu_stimulus::bf16_power(0, 0);
+        greater[1] = 16'h0;
+        lesser[0] = mxu_stimulus::bf16_power(0, -5);
+        lesser[1] = mxu_stimulus::bf16_power(0, -24);
+        lesser[2] = mxu_stimulus::bf16_power(0, -26);
+      end else begin
+        greater[0] = mxu_stimulus::bf16_power(0, 1);
+        greater[1] = mxu_stimulus::bf16_power(1, -23);
+        lesser[0] = 16'h33C0;
+        lesser[1] = 16'h0;
+        lesser[2] = 16'h0;
+      end
+
+      for (int order = 0; order < 2; order++) begin
+        for (int k = 0; k < 3; k++) begin
+          a = '{default: 16'h0};
+          a[order] = greater[k];
+          a[1 - order] = lesser[k];
+          stim.send(mxu_stimulus::operand_type(k, 3), mxu_stimulus::ones_operand(a));
+        end
+      end
+    end
+  endtask
+
   task automatic adder_cases();
     stim.send_mode(1);
     for (int i = 0; i < 24; i++) begin
@@ -726,6 +760,7 @@ module mxu_tb;
     for (int position = 1; position < 23; position++) begin
       equal_exponent_products(position);
     end
+    column_rounding_products();
     wait_idle();
   endtask
 
