@@ -1,58 +1,550 @@
 Integration notes
 =================
 
-Mortar-MXU is delivered as one hardened block, ``mxu``, that contains sixteen
-copies of the hardened tile ``mxu_tile``. The core places it with its west
-edge facing the vector unit, where every port lies.
+Mortar-MXU is delivered as one hardened block, ``mxu``, built on ASAP7 for
+``mx_clk`` at 1.111 ns at SS (0.63 V, 100 C). The block contains sixteen
+instances of the hardened tile ``mxu_tile`` in a 4x4 array and a control strip
+of standard cells along its west edge, which carries every port. The core
+places the block with its west edge facing the vector unit and reads the
+hand-off in ``build/handoff`` as given. The ports' function is specified in
+the interface manual (Mortar-MXU interface).
+
+Block
+-----
+
+The block is a rectangle of 313.092 x 285.39 um (89,353 um2) with its origin
+at the south-west corner. It holds the tiles (63.45 x 63.45 um on a 69.12 um
+pitch, 5.67 um channels) and the strip (30.618 um wide). The tiles are all
+placed in orientation N. The block was built, extracted and checked in
+orientation N only, and must be placed in that orientation.
+
+The block routes signals on M1 to M7 and its supply on M8 and M9. Its abstract
+(``mxu.lef``) has:
+
+* every signal pin on the west edge (x = 0), on M4 (0.084 x 0.024 um) or M6
+  (0.070 x 0.032 um);
+* an obstruction over the whole outline on M1 to M6;
+* on M7, an obstruction one wire wide on each of the 3,261 tracks that the
+  block uses, which leaves the reserved tracks open (see Reserved M7 tracks);
+* VDD and VSS as pins on M8 (49 straps each) and M9 (15 straps each), with no
+  obstruction on those layers.
+
+Ports
+-----
+
+Positions are the pin centres in um from the block's south edge. The exact
+shapes are in the abstract.
+
+================== ===== ===== ================== ======== ==========================================
+port               dir   width y (um)             layers   note
+================== ===== ===== ================== ======== ==========================================
+mx_clk             in    1     159.184            M6       the only clock
+mx_rst_n           in    1     159.468            M4       synchronous reset, active low
+op_valid           in    1     160.656            M6
+op_type            in    3     159.948 to 160.428 M4, M6
+op_data[31:0]      in    32    239.004 to 257.616 M4, M6   A elements 0 and 1, at tile row 0
+op_data[63:32]     in    32    169.884 to 188.496 M4, M6   A elements 2 and 3, at tile row 1
+op_data[95:64]     in    32    100.764 to 119.376 M4, M6   A elements 4 and 5, at tile row 2
+op_data[127:96]    in    32    31.644 to 50.256   M4, M6   A elements 6 and 7, at tile row 3
+op_data[255:128]   in    128   160.956 to 192.720 M4, M6   B elements
+op_ready           out   1     159.696            M6
+dr_valid           out   1     157.932            M4
+dr_kind            out   2     157.452 to 157.712 M4, M6
+dr_index           out   3     156.688 to 157.200 M4, M6
+dr_data            out   256   92.688 to 156.444  M4, M6
+dr_ready           in    1     158.224            M6
+st_busy            out   1     158.672            M6
+st_error           out   1     158.460            M4
+scan_en            in    1     158.940            M4       0 in functional mode
+scan_in[R]         in    1     238.416, 169.296,  M6       R = 0 to 3, at tile row R
+                               100.176, 31.056
+scan_out[R]        out   1     237.804, 168.684,  M4       R = 0 to 3, at tile row R
+                               99.564, 30.444
+scan_in[4]         in    1     282.396            M4
+scan_out[4]        out   1     214.032            M6
+scan_in[5]         in    1     71.340             M4
+scan_out[5]        out   1     3.024              M6
+================== ===== ===== ================== ======== ==========================================
+
+Hand-off files
+--------------
+
+``make handoff`` copies the files below into ``build/handoff``, and builds
+through its target any that is missing or older than its inputs. It then
+writes ``MANIFEST.txt``, which lists each file with its size, the make target
+that built it and the verdict line of every run that checked it, together with
+the commit and whether the tree was clean. A check that fails does not stop
+the hand-off. Its verdict stands in the manifest, and ``make signoff`` fails
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 16 28
+
+   * - file
+     - content
+     - make target
+     - checked by
+   * - ``mxu.gds``
+     - the block's layout, with the tile's GDS merged in
+     - ``top-final``
+     - sign-off of ``mxu``
+   * - ``mxu.def``
+     - the routed top, tiles as blocks
+     - ``top-final``
+     - sign-off of ``mxu``
+   * - ``mxu.v``
+     - the block's netlist, tiles as instances of ``mxu_tile``
+     - ``top-final``
+     - sign-off of ``mxu``
+   * - ``mxu.lef``
+     - the block's abstract
+     - ``block-views``
+     - ``check-block-lef``
+   * - ``mxu_ss.lib``, ``mxu_tt.lib``, ``mxu_ff.lib``
+     - the block's timing model at SS, TT and FF
+     - ``block-views``
+     - no check of its own
+   * - ``mxu_SS.spef``, ``mxu_TT.spef``, ``mxu_FF.spef``
+     - sign-off's extraction of the top
+     - the sign-off run of ``mxu``
+     - sign-off of ``mxu``, and at SS and FF the flat timing and the view
+       match
+   * - ``mxu_func.sdc``, ``mxu_shift.sdc``
+     - the block's constraints in functional and shift mode
+     - copied from ``constraints/``
+     - sign-off of ``mxu``
+   * - ``mxu_tile.gds``
+     - the tile's layout
+     - ``tile-final``
+     - sign-off of ``mxu_tile``
+   * - ``mxu_tile.v``
+     - the tile's netlist
+     - ``tile-final``
+     - sign-off of ``mxu_tile``
+   * - ``mxu_tile.lef``
+     - the tile's abstract
+     - ``tile-views``
+     - sign-off of ``mxu``, which places the tiles by it
+   * - ``mxu_tile_ss.lib``, ``mxu_tile_ff.lib``
+     - the tile's timing model at SS and FF
+     - ``tile-views``
+     - sign-off of ``mxu``, and the view match
+   * - ``mxu_tile_tt.lib``
+     - the tile's timing model at TT
+     - ``tile-views``
+     - sign-off of ``mxu``
+   * - ``mxu_tile_SS.spef``, ``mxu_tile_TT.spef``, ``mxu_tile_FF.spef``
+     - sign-off's extraction of the tile
+     - the sign-off run of ``mxu_tile``
+     - sign-off of ``mxu_tile``, and at SS and FF the flat timing and the
+       view match
+   * - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``, ``mxu_tile_drivers.sdc``
+     - the tile's constraints by mode, and the neighbour drivers that
+       sign-off adds to each mode
+     - copied from ``constraints/``
+     - sign-off of ``mxu_tile``
+   * - ``flat_timing_SS.rpt``, ``flat_timing_FF.rpt``
+     - flat timing across the hierarchy: the worst path of every neighbour
+       pair and check, and the worst register-to-register path
+     - ``measure-flat-timing-SS``, ``measure-flat-timing-FF``
+     - the measurement's verdict lines
+   * - ``m7_filled_report.txt``
+     - timing with a wire on every reserved M7 track
+     - ``m7-filled``
+     - the report's verdict lines
+   * - ``MANIFEST.txt``
+     - the list above with sizes and verdicts
+     - ``handoff-manifest``
+     -
+
+ASAP7 has one set of RC rules, so the three SPEF files of each level hold the
+same extraction. The scan shift simulation also reads both netlists.
+
+Sign-off and the flat timing give these results on the delivered layouts. The
+top's sign-off times the tiles by their Liberty views, and the flat timing by
+their netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - figure
+     - sign-off, ``mxu_tile``
+     - sign-off, ``mxu``
+     - flat timing
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - PASS
+   * - setup at SS, functional
+     - +23.8 ps
+     - +89.3 ps
+     - +23.8 ps
+   * - hold at SS, functional
+     - +26.0 ps
+     - +14.3 ps
+     - +12.2 ps
+   * - hold at FF, functional
+     - +6.4 ps
+     - +6.1 ps
+     - +6.4 ps
+   * - setup at SS, shift
+     - +103.6 ps
+     - +6,478 ps
+     - not timed
+
+On the 48 neighbour pairs alone (tile to tile, strip to tile, tile to strip
+and the scan turns) the flat timing gives +334.9 ps of setup at SS, +12.2 ps
+of hold at SS and +15.2 ps of hold at FF.
 
 Clock
 -----
 
-``mx_clk`` is the only clock of the block and drives no logic outside it. The
-core owns the clock-domain crossings of both streams. The block's clock tree
-starts at the ``mx_clk`` pin. Its insertion delay to the registers, measured
-on the routed top over all 45,215 flip-flops, has a mean of 371 ps at SS
-(360 to 399 ps) and 238 ps at FF (221 to 245 ps); the plan allowed about
-500 ps. The
-port budgets below count from the mean clock arrival at the block's own
-registers, so the core's timing of the block must add that insertion delay to
-the pin-to-register figures.
+``mx_clk`` is the block's only clock and drives no logic outside it. Its
+period is 1.111 ns in functional mode and 10 ns in shift mode. The core owns
+the clock-domain crossings of both streams.
+
+The block's tree starts at the ``mx_clk`` pin. An H-tree runs to the sixteen
+tile clock pins, each tile has its own tree, and the strip's registers hang on
+a branch matched to the tile pin arrival plus the tile's insertion delay. No
+clock wire of the block is on M7. Figures are measured flat on the routed
+block, over all 45,215 flip-flops, with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 22 10
+
+   * - figure (ps)
+     - SS
+     - FF
+     - limit
+   * - insertion delay, mean (least to most)
+     - 375.1 (361.8 to 415.3)
+     - 241.8 (231.0 to 251.5)
+     - about 500 at SS planned
+   * - skew over every flip-flop of the tiles and the strip
+     - 53.5
+     - 20.4
+     - 100
+   * - skew inside a tile, worst tile
+     - 10.8
+     - 7.0
+     - 30
+   * - skew between the sixteen tile clock pins
+     - 3.9
+     - 3.2
+     - 20
+   * - strip flip-flops outside the array's arrivals
+     - 31.5
+     - 2.9
+     - 50
+   * - port registers off the mean arrival at the top's registers
+       (sign-off)
+     - 7.4
+     - 7.9
+     - 55.6
+
+The clock slew at every register clock pin of the top is at most 32.6 ps at
+TT against sign-off's limit of 60 ps.
 
 Port budgets
 ------------
 
-========================== ============ ==========================================
-ports                      budget       note
-========================== ============ ==========================================
-op_valid, op_type, op_data input 500 ps driven by a BUFx4 cell, from the vector unit
-mx_rst_n, dr_ready         input 500 ps
-dr_valid, dr_kind,         output 555   5 fF load
-dr_index, dr_data          ps
-op_ready, st_busy,         output 610   5 fF load, travel farther to the issue logic
-st_error                   ps
-scan_en, scan_in,          3 ns in shift only; scan_en is held low in functional mode
-scan_out                   at 10 ns
-========================== ============ ==========================================
+The budgets count from the mean clock arrival at the top level's flip-flops,
+which are the strip's 4,351. The tiles enter the top's sign-off as blocks and
+are left out of that mean. Every input is driven by a BUFx4 cell and every
+output drives 5 fF.
+
+========================================== ================ ================
+ports                                      functional       shift (10 ns)
+========================================== ================ ================
+op_valid, op_type, op_data, mx_rst_n       input 500 ps     input 3 ns
+dr_ready                                   input 500 ps     input 3 ns
+dr_valid, dr_kind, dr_index, dr_data       output 555 ps    output 3 ns
+op_ready, st_busy, st_error                output 610 ps    output 3 ns
+scan_in                                    input 500 ps     input 3 ns
+scan_out                                   output 555 ps    output 3 ns
+scan_en                                    held at 0        held at 1
+========================================== ================ ================
+
+op_ready and the status outputs have the larger output budget because they
+travel farther inside the core. The minimum input and output delays are 0 in
+both modes.
+
+The SDC files take the reference from a procedure of the sign-off command.
+Each of ``mxu_func.sdc`` and ``mxu_shift.sdc`` sources
+``/opt/signoff/sdc.tcl`` by its absolute path and sets ``outside`` to
+``[at_mean_arrival mx_clk]``, which gives ``-clock mx_clk -reference_pin`` on
+the register nearest the mean arrival at every corner. The core's tools have
+neither the file nor the procedure. In the core's copy the ``source`` line is
+removed, ``outside`` is set to ``-clock mx_clk``, and the mean insertion delay
+L of the corner is added to every input delay and subtracted from every output
+delay, minimum values included. An input budget D then becomes D + L, and an
+output budget D becomes D - L. L is the mean arrival at the strip's flip-flops
+as sign-off measures it:
+
+====== ======================================================
+corner L
+====== ======================================================
+SS     403.4 ps
+TT     299.4 ps
+FF     239.3 ps
+====== ======================================================
+
+The block's Liberty views are written with the propagated clock, so their arcs
+already hold the insertion delay. A core that times the block by its Liberty
+views uses the budgets only as the limits of its own paths. Note that the
+registers behind the inputs are clocked about L after the edge at the
+``mx_clk`` pin, so every input must stay stable for about L after that edge.
+The Liberty views carry this as hold arcs at the inputs, and the minimum input
+budget of 0 from the mean arrival meets it.
 
 Reset
 -----
 
 ``mx_rst_n`` is synchronous and must be held low for at least 16 cycles of a
-running ``mx_clk``. The interface manual gives what the ports show during and
+running ``mx_clk``. It has the input budget of the operation stream.
+
+From the second rising edge at which ``mx_rst_n`` is low, ``op_ready``,
+``dr_valid``, ``st_busy`` and ``st_error`` are low, and they stay low for the
+rest of the reset. No transfer takes place at an edge where ``mx_rst_n`` is
+low. With H the first rising edge at which ``mx_rst_n`` is high again,
+``op_ready`` is high by H + 8, once the reset has left the last tile column,
+and the first beat may be offered in the cycle in which it is first high.
+Beats in flight when the reset began are dropped and produce no drain beat.
+The interface manual (Mortar-MXU interface, section Reset) gives the state
 after reset.
 
-Routing and power over the block
---------------------------------
+Scan
+----
 
-Every third M7 track over the whole die is free of the block's signal and
-supply shapes, for the chip's L2 request buses. The block's own M7 wires run on
-the other two tracks, and no clock wire of the block uses M7. M8 and M9 carry
-the block's supply straps, which the chip feeds at the points that the
-specification states.
+Every flip-flop of the block is a scan flip-flop, on one of six chains. Each
+tile has two chains of 1,277 flip-flops: ``e`` from its west edge to its east
+edge, and ``w`` back. Chain R (0 to 3) enters at ``scan_in[R]``, runs east
+through the ``e`` chains of tile row R from column 0 to column 3, turns at the
+east margin into the ``w`` chain of the same tile, and runs back west through
+the ``w`` chains to ``scan_out[R]``. Chains 4 and 5 lie in the strip.
 
-Views
+===== =============== ================ =========== ====================================
+chain in              out              flip-flops  route
+===== =============== ================ =========== ====================================
+0     ``scan_in[0]``  ``scan_out[0]``  10,216      tile row 0, east then back west
+1     ``scan_in[1]``  ``scan_out[1]``  10,216      tile row 1, east then back west
+2     ``scan_in[2]``  ``scan_out[2]``  10,216      tile row 2, east then back west
+3     ``scan_in[3]``  ``scan_out[3]``  10,216      tile row 3, east then back west
+4     ``scan_in[4]``  ``scan_out[4]``  2,176       strip
+5     ``scan_in[5]``  ``scan_out[5]``  2,175       strip, output inverted
+===== =============== ================ =========== ====================================
+
+The lengths are counted in the final netlists through the chains' buffers and
+inverters, and sum to 45,215. Chain 5 inverts, so ``scan_out[5]`` shows the
+complement of the bit shifted in at ``scan_in[5]`` 2,175 cycles earlier. The
+other five chains do not invert.
+
+Shift runs with ``scan_en`` high and ``mx_clk`` at 10 ns. ``scan_en`` also
+opens every clock gate. It must be held low in functional mode. Sign-off holds
+it constant in each mode and does not time it switching. The layout times its
+paths over nine functional periods, so ``scan_en`` must change only under the
+10 ns shift clock.
+
+Power
 -----
 
-The hand-off holds the block's GDS, LEF and netlist, Liberty views at SS and
-FF, the SDC of each mode, the SPEF and the flat timing report. Their status is
-listed in the README.
+The block takes its supply from the chip's bumps on its M9 straps. Each rail
+has bumps on a 43.2 um grid on every second M9 strap of that rail, and each
+bump spans 16 um along its strap. The VSS bumps sit half a step (21.6 um)
+above the VDD bumps, on the neighbouring strap.
+
+===== ============================== ============================== ========
+rail  bump centres, x (um)           bump centres, y (um)           bumps
+===== ============================== ============================== ========
+VDD   7.2 + 43.2 i, i = 0 to 7       21.6 + 43.2 j, j = 0 to 5      48
+VSS   4.0 + 43.2 i, i = 0 to 7       43.2 + 43.2 j, j = 0 to 5      48
+===== ============================== ============================== ========
+
+Inside the block, via stacks join the top's M8 straps to the tiles' and the
+strip's M6 straps beside the reserved M7 tracks. The static IR-drop limit of 3%
+per rail is shared as 1.0% in the tile and 2.0% at the top, since the drops of
+the two levels add. Sign-off gives each drop as a share of 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - level, fed at
+     - share
+     - VDD
+     - VSS
+   * - tile, at its 66 via-stack points a rail
+     - 1.0%
+     - 0.302% (2.12 mV)
+     - 0.299% (2.09 mV)
+   * - top, at the 48 bumps a rail, five points a bump
+     - 2.0%
+     - 0.873% (6.11 mV)
+     - 0.971% (6.80 mV)
+   * - block, both levels added
+     - 3%
+     - 1.18%
+     - 1.27%
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track over the whole block is free of the block's signal and
+supply shapes, for the chip's L2 request buses. The reserved tracks lie at
+x = 0.016 + 0.192 k um from the block's west edge (k = 0 to 1,630, 1,631
+tracks), and each is kept clear over 0.096 um of width. The block's M7
+wires use the other two tracks of each three. The reserved positions are fixed
+in the block's frame, so the block's origin must be placed where the chip's
+L2 tracks fall on them.
+
+Sign-off extracts both levels with the reserved tracks empty. Review case S1
+therefore times the block flat a second time with a minimum-width wire on
+every reserved track, over the full height of the block and of the tile, taken
+as an L2 wire switching in the worst direction (Mortar-MXU specification,
+section Reserved M7 tracks). The coupling to these wires counts twice for
+setup and not at all for hold. Each of the 2,000 worst paths of a check then
+loses the largest movement of its own clock pins under the wires, and the
+paths beyond them lose twice the largest movement of any clock pin. Port paths
+are included, with their budgets held fixed. The wires add 3,185.8 fF of
+coupling to 3,418 data nets and 46.3 fF to 248 clock nets of the top, and
+117.2 fF to 2,120 data nets and 7.9 fF to 85 clock nets of the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 40 14
+
+   * - check
+     - register paths, tracks empty
+     - register paths, tracks filled
+     - worst path with its clock movement
+     - verdict
+   * - setup at SS
+     - +22.9 ps
+     - +22.7 ps
+     - +17.5 ps (+22.7 ps less 5.3 ps), inside the accumulate loop of
+       ``u_tile_3_3``
+     - pass
+   * - hold at SS
+     - +14.0 ps
+     - +17.3 ps
+     - +13.4 ps (+14.6 ps less 1.1 ps), from the input ``op_data[2]`` to
+       the strip's register ``u_strip.port_mode_q[2]``
+     - pass
+   * - hold at FF
+     - +6.4 ps
+     - +6.0 ps
+     - +4.3 ps (+8.8 ps less 4.5 ps), between two registers of the strip
+     - pass
+
+The paths beyond the 2,000 listed keep +47.2 ps of setup at SS, +23.3 ps of
+hold at SS and +6.1 ps of hold at FF. Port paths take their budgets from the
+strip's register nearest the strip's mean clock arrival, as sign-off does. The clock movement is a bound, and it is
+pessimistic where the launch and capture clocks share part of the tree, since
+one L2 wire cannot be in two states under one clock edge. No router trial of
+an L2 wire over the block was made. The abstract check shows only that the
+reserved tracks are free of obstructions.
+
+Tile views
+----------
+
+The tile's Liberty views time the tiles inside the top's sign-off and inside
+the block's Liberty views. ``make view-match`` checks them against the
+tile's netlist and sign-off's tile parasitics at SS and FF. It times the
+top twice at each corner, once with the tiles as their Liberty views and once
+flat, and compares the worst setup and hold slack of every neighbour pair
+(tile to tile, strip to tile, tile to strip and the scan turns).
+
+The core may take the tile views to read at most 10 ps optimistic (Liberty
+slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
+largest on the scan turn at the east margin, where both registers lie in one
+tile and a Liberty cell cannot credit the clock path that they share inside
+it. Between tiles the views read pessimistic by up to about 10 ps for setup.
+The delivered views give these differences, Liberty slack less flat slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 18 18
+
+   * - check
+     - tile to tile (36 pairs)
+     - strip and tiles (8 pairs)
+     - scan turn (4)
+     - verdict
+   * - setup at SS
+     - -10.4 to -7.5 ps
+     - -5.2 to +3.8 ps
+     - -32.8 ps
+     - pass
+   * - hold at SS
+     - +1.3 to +3.5 ps
+     - -3.8 to +6.8 ps
+     - -25.3 ps
+     - pass
+   * - hold at FF
+     - +0.4 to +1.9 ps
+     - -1.6 to +3.8 ps
+     - -15.2 ps
+     - pass
+
+The views read at most 6.8 ps optimistic. For setup at SS they read the scan
+turns 32.8 ps pessimistic, which gives the core less slack than the layout
+has, never more. The tile's TT view is not compared.
+
+Known limits and open items
+---------------------------
+
+Both levels give SIGNOFF PASS, and every project check passes on the
+layouts that were signed off. The release record in the project's runs
+gives the verdict lines of the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - status
+   * - timing with the reserved M7 tracks filled
+     - Passes. The bound on the clock movement is pessimistic where launch
+       and capture share part of the tree.
+   * - L2 wires over the block
+     - No router trial was made. The abstract check shows the 1,631 reserved
+       tracks free of obstructions.
+   * - block Liberty views
+     - No check of their own. They are written from the signed-off layout,
+       with the tiles timed by their Liberty views, so they carry the tile
+       views' margin.
+   * - tile Liberty views
+     - The views read up to 32.8 ps pessimistic on the four scan turns, within
+       the 40 ps allowed. The TT view is not compared.
+   * - SDC files
+     - They source ``/opt/signoff/sdc.tcl`` by absolute path and call
+       ``at_mean_arrival``. The core replaces both as given under Port
+       budgets.
+   * - parasitics
+     - One extraction serves SS, TT and FF. The tile's M6 under the top's
+       M7 wires is counted by neither level's extraction. Coupling between
+       design nets is grounded, and no crosstalk delay analysis was run
+       beyond review case S1.
+   * - DRC
+     - The deck ran on a sample of windows, 186 of 928 at the top and 36 of
+       49 in the tile. Markers in the rules that stock blocks also break are
+       not judged.
+   * - LVS
+     - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
+       cells' pins and to the tiles' pins, and no device was extracted.
+   * - antennas
+     - Not checked, because the kit has no antenna rules.
+   * - equivalence
+     - Compared with ``scan_en`` at 0 and without the scan outputs, which the
+       scan shift simulation covers. In the tile, 23 of 7,967 compare points
+       of the multiplier rest on 20,000 random cycles instead of a proof.
+   * - IR drop
+     - Static only, with ideal supplies at the feed points and the current of
+       a workload run without cell delays, so glitch power is left out. No
+       dynamic drop or electromigration analysis was run.
+   * - hold margin
+     - The top's hold repair works to 6 ps past zero, and its worst hold at
+       FF at sign-off is +6.1 ps.
