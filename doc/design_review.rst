@@ -89,7 +89,7 @@ whether the covering test or run exists and passes on the current design.
        inside the tile.
      - flat timing across the hierarchy, hold at SS and FF on every
        tile-to-tile and tile-to-strip path
-     - passes (flat hold +17.1 ps at FF on neighbour paths)
+     - passes (flat hold +15.2 ps at FF on neighbour paths)
    * - R8
      - An 85 um tile with 6 um channels gives a 91 um pitch, off the
        8.64 um and 1.728 um grid on which facing pins share a track.
@@ -108,7 +108,7 @@ whether the covering test or run exists and passes on the current design.
        LVT with SLVT only where needed.
      - placed timing of the tile at SS with scan flip-flops, clock gates,
        derate and uncertainty
-     - passes (tile sign-off setup +38.1 ps at SS)
+     - passes (tile sign-off setup +23.8 ps at SS)
    * - S1
      - Every M7 wire of the top runs next to a reserved track that will carry
        an L2 request wire at minimum spacing. Extraction sees empty tracks,
@@ -117,13 +117,14 @@ whether the covering test or run exists and passes on the current design.
      - medium
      - No clock wire of the top is routed on M7. The top and the tile are
        extracted and timed a second time with a wire on every reserved M7
-       track, its coupling doubled for setup and dropped for hold, less the
-       clock bound (specification, Reserved M7 tracks).
+       track, its coupling doubled for setup and dropped for hold, each path
+       less the movement of its own clock pins (specification, Reserved M7
+       tracks).
      - the routed top's M7 check (no clock net has an M7 shape), and
        ``make m7-filled``: flat setup at SS and hold at SS and FF with
        filled tracks
-     - fails: hold at FF +1.7 ps less a clock bound of 5.6 ps. Setup at SS
-       (+36.9 ps) and hold at SS (+19.6 ps) pass with a bound of 8.7 ps
+     - passes: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF,
+       each after its clock movement (runs, m7_filled.rst)
    * - S2
      - An accumulator at 2^-126 plus the product 2^-80 x -2^-80 gives an
        exact sum just below 2^-126 that rounds up to 2^-126 with generator
