@@ -98,3 +98,25 @@ markers that stock blocks also show.
      - 0
      - 2,403.2
      - top_boundary.rst, measurements.rst
+   * - top, two builds of one commit
+     - e6ad05d
+     - top
+     - GDS (twice)
+     - +82.3 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     - 0
+     - 2,356.3
+     - top_repeat.rst
+   * - make signoff, clean checkout
+     - 430332d
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels; m7-filled and view-match failed
+     - +23.8 tile, +89.3 top
+     - 0
+     - +6.4 tile, +6.1 top
+     - 0
+     - 0
+     - 2,456.5 (tile), 2,419.1 (top)
+     - signoff_run.rst, m7_filled.rst, handoff_views.rst
