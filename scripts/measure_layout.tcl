@@ -182,3 +182,104 @@ proc routed_shapes { block def layers names } {
   }
   return $shapes
 }
+
+# every shape of a layer in a layout: signal wires and their vias, special wires and vias, port pins,
+# obstructions, fill, and the pins and obstructions of the cells and blocks, each passed to visit
+# with its source, owner and box
+proc visit_layer_shapes { block def layer visit } {
+  # signal wires and their vias
+  dict for { net shapes } [routed_shapes $block $def [$layer getName] {}] {
+    foreach shape $shapes {
+      {*}$visit "signal wire" $net {*}[lrange $shape 1 4]
+    }
+  }
+
+  # supply and other special wires, vias included
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          if { [$box getTechLayer] eq $layer } {
+            {*}$visit "special wire" [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        set metal [via_metal $via $layer $x $y]
+        if { [llength $metal] } {
+          {*}$visit "special via" [$net getName] {*}$metal
+        }
+      }
+    }
+  }
+
+  # ports
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box getTechLayer] eq $layer } {
+          {*}$visit "port pin" [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+
+  # routing obstructions and fill
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] eq $layer } {
+      {*}$visit "obstruction" block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach fill [$block getFills] {
+    if { [$fill getTechLayer] eq $layer } {
+      set box [$fill getRect]
+      {*}$visit "fill" block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
+  # pins and obstructions of the cells and tiles
+  # Only an unrotated instance is taken: a master with M7 shapes in any other orientation fails.
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set boxes {}
+      foreach box [$master getObstructions] {
+        if { [$box getTechLayer] eq $layer } {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if { [$box getTechLayer] eq $layer } {
+              lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+      }
+      if { [llength $boxes] } {
+        dict set masters [$master getName] $boxes
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { ![dict exists $masters $name] } {
+      continue
+    }
+    if { [$inst getOrient] ne "R0" } {
+      fail "[$inst getName] ($name) has M7 shapes and is placed [$inst getOrient], which this script does not turn"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box [dict get $masters $name] {
+      lassign $box xlo ylo xhi yhi
+      {*}$visit "cell shape" [$inst getName] [expr { $x + $xlo }] [expr { $y + $ylo }] [expr { $x + $xhi }] [expr { $y + $yhi }]
+    }
+  }
+}
