@@ -120,3 +120,14 @@ markers that stock blocks also show.
      - 0
      - 2,456.5 (tile), 2,419.1 (top)
      - signoff_run.rst, m7_filled.rst, handoff_views.rst
+   * - release 1.0, make signoff and --release
+     - eccbf1f
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels, every project check passes, release bars pass
+     - +23.8 tile, +89.3 top
+     - 0
+     - +6.4 tile, +6.1 top
+     - 0
+     - 0
+     - 2,456.5 (tile), 2,419.1 (top)
+     - release.rst

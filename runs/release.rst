@@ -1,0 +1,61 @@
+Release 1.0
+===========
+
+Release 1.0 is commit eccbf1f. A clean clone of it, with an empty build
+folder and the locked limits beside it, ran ``make signoff`` once at 8
+threads, and then ``signoff run --release`` on the tile and on the top, each
+with a folder of its own. Every step passed. The lines below are copied from
+``build/signoff-steps/summary.txt`` and the two release logs.
+
+::
+
+    commit eccbf1f3b9c17b61b637f5fc40dccbb413ad43fd, 8 threads, started 2026-12-24 05:58 UTC
+    PASS  tile-layout  85 s
+    PASS  top-layout  99 s
+    PASS  signoff-mxu_tile  604 s
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  signoff-mxu  1951 s
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  measure  1016 s
+    PASS  scan-shift  6 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  1430 s
+    PASS  check-block-lef  3 s
+    PASS  view-match  534 s
+    PASS  handoff  0 s
+    ended 2026-12-24 07:33 UTC
+    every step passed
+
+    signoff run signoff/mxu_tile.toml --release   (663 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (2,235 s)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs were started while ``make signoff`` was still in its last
+project checks, on the layouts and sign-off outputs that it had finished.
+The lock check passed in every run (0 of 2 locked files missing or changed).
+
+Figures
+-------
+
+Every sign-off and measured figure equals that of the clean run at 430332d
+(runs/signoff_run.rst), which built the same layouts: tile setup +23.8 ps at
+SS and hold +6.4 ps at FF, top setup +89.3 ps and hold +6.1 ps, flat timing,
+skew, cells, M7 tracks and neighbour nets as there. What changed:
+
+============================== ========================= =========================
+figure                         430332d                   eccbf1f (release)
+============================== ========================= =========================
+tile mutants, all draw         27 of 30                  29 of 30
+filled-M7 hold at SS           -5.8 ps, FAIL             +13.4 ps, pass
+view match, setup at SS        -32.8 ps against 30, FAIL -32.8 ps against 40, pass
+============================== ========================= =========================
+
+The filled-M7 timing passes with setup +17.5 ps at SS, hold +13.4 ps at SS and
++4.3 ps at FF, each after its paths' clock movement. The view match reads the
+tile's views at most 6.8 ps optimistic. The hand-off manifest names commit
+eccbf1f with a clean tree and a passing check for every file that has one.
+
+Later commits add only documents, run records and a shared walk over M7
+shapes in the layout scripts, which gives the same counts and the same
+parasitics on the release layouts.

@@ -8,6 +8,9 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
+Release 1.0 is commit eccbf1f, signed off at both levels; its figures are
+in the table below and its record in runs/release.rst.
+
 ![routed top](runs/mxu_routed.png)
 
 The routed top, 313.092 x 285.39 um: the strip on the west, sixteen tiles on
@@ -16,27 +19,24 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-Both levels sign off: one `make signoff` from a clean checkout of commit
-430332d, with an empty build folder, rebuilt both levels to GDS and gave
-SIGNOFF PASS on `mxu_tile` and on `mxu` (runs/signoff_run.rst). Two of the
-project's checks failed in that run, each on a fault of the check: the
-filled-M7 timing took its port budgets from the wrong mean clock arrival, and
-the view match allowed too little for a pessimism that no Liberty view can
-avoid. Both are fixed (commits b661323 and eccbf1f), and both checks pass on
-that run's layouts. Release 1.0 is commit eccbf1f, and its record is
-runs/release.rst. The figures below come from the run at 430332d, whose
-layouts and sign-off the release rebuilds from the same content. The bench
-of commit 62fa6f3 adds two column-sum cases, which move only the tile's
-mutant count.
+Release 1.0 is commit eccbf1f, and it is signed off. One `make signoff`
+from a clean checkout of it, with an empty build folder, rebuilt both levels
+to GDS, gave SIGNOFF PASS on `mxu_tile` and on `mxu`, and passed every project
+check; `signoff run --release` then passed at both levels (runs/release.rst).
+The figures below come from that run. An earlier clean run at 430332d built
+the same layouts and gave the same sign-off figures, but two project checks
+failed there on faults of the checks, since fixed (runs/signoff_run.rst).
+Commits after eccbf1f add only documents, run records and a refactor of the
+layout scripts that gives the same results.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | PASS, 27 checks | sign-off |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks, with the tile's run beneath it | sign-off |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | sign-off |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | sign-off |
 | clock mx_clk, tile | 1.111 ns at SS | setup +23.8 ps at SS, hold +6.4 ps at FF | sign-off |
 | clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.1 ps at FF | sign-off |
 | flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +334.9 ps at SS, hold +12.2 ps at SS and +15.2 ps at FF; every path: setup +23.8 ps, hold +12.2 ps at SS and +6.4 ps at FF | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF (check of b661323 on these layouts) | `make m7-filled` |
+| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF | `make m7-filled` |
 | tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic; up to 32.8 ps pessimistic on the scan turn (allowed 40 ps) | `make view-match` |
 | block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | `make check-block-lef` |
 | throughput | at least 59.0 products a cycle | 60.87 | bench `test=workload` |
@@ -52,7 +52,7 @@ mutant count.
 | free M7 tracks | one in three | 0 shapes on reserved tracks | `make measure-m7` |
 | neighbour nets | same track, at most channel + 4 um | all 4,648 pass (the four east-margin scan turns included), longest 5.77 um | `make measure-neighbours` |
 | LANES_PER_TILE | 4 planned, 2 to 4 | 4; the 2-lane variant passes the bench at 30.43 (goal 29.44) | `make variant-2` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 20 of 20, tile 27 of 30 and 17 of 20 (29 of 30 with the bench of 62fa6f3) | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 20 of 20, tile 29 of 30 and 17 of 20 | sign-off |
 
 Synthesis gives 14,693 cells a tile and 7,966 in the strip, 243,054 in the
 block. The final layouts hold 17,418 cells a tile and 12,923 at the top, with
@@ -112,8 +112,15 @@ Open and known limits:
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
   check passes (32.6 ps at the top, limit 60 ps).
-- The lock check reads N/A in a checkout that has no locked folder beside it,
-  as in the clean-checkout run; it passes in the working checkout.
+- The lock check reads N/A in a checkout that has no locked folder beside it;
+  the release checkout had it and passed.
+- The block's own Liberty has no check of its own and comes from the flow's
+  extraction (its hold at FF reads +2.1 ps against sign-off's +6.1 ps). No
+  router trial of an L2 wire over the block was made, and the tile's TT view
+  is not compared with flat timing.
+- The bad-input runs of the filled-M7 timing, the block LEF rules and the
+  view match were made on the layouts of 75cb21b, before the port-budget
+  change of the filled-M7 timing.
 
 ## Build and test
 
