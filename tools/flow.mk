@@ -76,8 +76,9 @@ define place_level
 	@echo "$(2) placed:" $$(cat $(call reports,$(1),$(2))/place_wns_slow.rpt) $$(cat $(call reports,$(1),$(2))/place_tns_slow.rpt)
 endef
 
-# The top's own hooks are left out of the tile's, so that work on the top does not rebuild the tile.
-TILE_FLOW := $(filter-out flow/top_%,$(wildcard flow/*.tcl)) flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
+# The top's own hooks and the block views' script are left out of the tile's, so that work on the top
+# does not rebuild the tile.
+TILE_FLOW := $(filter-out flow/top_% flow/block_views.tcl,$(wildcard flow/*.tcl)) flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
 	constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
 TOP_FLOW := $(wildcard flow/*.tcl) flow/mxu/config.mk constraints/mxu_flow.sdc
 
