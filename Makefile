@@ -35,7 +35,10 @@ include tools/flow.mk
 -include tools/top.mk
 -include mk/measure.mk
 -include mk/handoff.mk
+-include mk/block_view_match.mk
 -include mk/m7_filled.mk
+-include mk/handoff_sdc.mk
+-include mk/l2_trial.mk
 -include tools/scan.mk
 
 # layout pictures for the run records
@@ -62,7 +65,8 @@ pictures-routed: build/top/final/mxu.def build/tile/final/mxu_tile.def
 HANDOFF := build/handoff
 HANDOFF_REPORTS := build/signoff/mxu_tile/report.json build/signoff/mxu/report.json \
 	build/measure/flat_timing_SS.rpt build/measure/flat_timing_FF.rpt build/m7_filled/report.txt \
-	build/views/check_block_lef.log build/views/view_match/view_match.txt
+	build/views/check_block_lef.log build/views/view_match/view_match.txt build/handoff_sdc/check/compare.txt \
+	build/l2_trial/l2_trial.log build/views/block_view_match/block_view_match.txt
 
 build/signoff/mxu_tile/report.json: $(TILE_FINAL) $(TILE_VIEWS)
 	-signoff run signoff/mxu_tile.toml -j $(NUM_CORES)
@@ -83,16 +87,24 @@ build/views/check_block_lef.log: $(BLOCK_VIEW_FILES)
 build/views/view_match/view_match.txt: build/signoff/mxu/report.json $(TILE_VIEWS)
 	-$(MAKE) --no-print-directory view-match
 
+build/handoff_sdc/check/compare.txt: $(HANDOFF_SDC_FILES)
+	-$(MAKE) --no-print-directory handoff-sdc-check
+
+build/l2_trial/l2_trial.log: $(BLOCK_VIEW_FILES)
+	-$(MAKE) --no-print-directory l2-trial
+
+build/views/block_view_match/block_view_match.txt: $(BLOCK_VIEW_FILES) build/signoff/mxu/report.json
+	-$(MAKE) --no-print-directory block-view-match
+
 .PHONY: handoff
-handoff: $(TOP_FINAL) $(TILE_FINAL) $(TILE_VIEWS) $(BLOCK_VIEW_FILES) $(HANDOFF_REPORTS)
+handoff: $(TOP_FINAL) $(TILE_FINAL) $(TILE_VIEWS) $(BLOCK_VIEW_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_REPORTS)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp build/top/final/mxu.gds build/top/final/mxu.v build/top/final/mxu.def $(HANDOFF)/
 	cp build/tile/final/mxu_tile.gds build/tile/final/mxu_tile.v $(HANDOFF)/
 	cp $(TILE_VIEWS) $(BLOCK_VIEW_FILES) $(HANDOFF)/
 	for corner in SS TT FF; do cp build/signoff/mxu/parasitics/$$corner.spef $(HANDOFF)/mxu_$$corner.spef \
 		&& cp build/signoff/mxu_tile/parasitics/$$corner.spef $(HANDOFF)/mxu_tile_$$corner.spef || exit 1; done
-	cp constraints/mxu_func.sdc constraints/mxu_shift.sdc constraints/mxu_tile_func.sdc constraints/mxu_tile_shift.sdc \
-		constraints/mxu_tile_drivers.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDC_FILES) $(HANDOFF)/
 	cp build/measure/flat_timing_SS.rpt build/measure/flat_timing_FF.rpt $(HANDOFF)/
 	cp build/m7_filled/report.txt $(HANDOFF)/m7_filled_report.txt
 	@$(MAKE) --no-print-directory handoff-manifest

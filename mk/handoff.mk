@@ -18,9 +18,26 @@ VIEWS_TILE_SPEF ?= build/signoff/mxu_tile/parasitics/CORNER.spef
 lower_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 BLOCK_VIEW_FILES := $(BLOCK_VIEWS)/mxu.lef $(BLOCK_VIEWS)/mxu_ss.lib $(BLOCK_VIEWS)/mxu_tt.lib $(BLOCK_VIEWS)/mxu_ff.lib
 
+# kit libraries for plain timing sessions
+# The kit's clock gates pass the clock only when the enable or SE can change: with SE held at 1 in
+# shift mode, OpenSTA then passes no edge to the gated registers and leaves them untimed. Sessions
+# that time shift mode read copies whose clock-gate arcs have no such condition, as sign-off's own do.
+VIEWS_KIT_LIB := $(VIEWS_CHECK)/kit_lib
+
+$(VIEWS_KIT_LIB)/done:
+	@rm -rf $(VIEWS_KIT_LIB) && mkdir -p $(VIEWS_KIT_LIB)
+	@for lib in $(KIT_LIB)/asap7sc7p5t_*; do ln -s $$lib $(VIEWS_KIT_LIB)/; done
+	@for lib in $(KIT_LIB)/asap7sc7p5t_SEQ_*_nldm_220123.lib; do name=$$(basename $$lib); rm $(VIEWS_KIT_LIB)/$$name; \
+		sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $(VIEWS_KIT_LIB)/$$name; \
+		if cmp -s $$lib $(VIEWS_KIT_LIB)/$$name; then echo "no clock-gate condition found in $$name"; exit 1; fi; done
+	@touch $@
+
 .PHONY: block-views check-block-lef check-block-lef-tests view-match view-match-tests handoff-manifest
 
 # block views from the routed top, one corner a session, the abstract at SS
+# The functional views serve shift mode too: the scan flip-flops check their scan input whatever
+# scan_en holds, so no port path is lost with scan_en at 0, and views written in shift mode differed
+# from these only in their names and by 0.002 ps of minimum period.
 block_view = VIEW_LEFS="$(KIT_LEFS) $(VIEWS_TILE_DIR)/mxu_tile.lef" \
 	VIEW_LIBS="$(call corner_libs,$(1)) $(VIEWS_TILE_DIR)/mxu_tile_$(call lower_corner,$(1)).lib" VIEW_DB=$(VIEWS_TOP_DB) \
 	VIEW_SDC=constraints/mxu_func.sdc VIEW_LIB=$(BLOCK_VIEWS)/mxu_$(call lower_corner,$(1)).lib PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
@@ -84,11 +101,13 @@ view_match_table = mkdir -p $(VIEW_MATCH) && MEASURE_CORNER=$(1) MEASURE_LIB_DIR
 	|| { grep -E '^(FAIL|note|Error)' $(VIEW_MATCH)/$(2)_$(1).log; exit 1; }
 liberty_tiles = MEASURE_TILE_LIB=$(VIEWS_TILE_DIR)/mxu_tile_$(call lower_corner,$(1)).lib
 flat_tiles = MEASURE_TILE_NETLIST=$(VIEWS_TILE_NETLIST) MEASURE_TILE_SPEF=$(subst CORNER,$(1),$(VIEWS_TILE_SPEF))
-VIEW_MATCH_TABLES := $(foreach corner,SS FF,$(VIEW_MATCH)/liberty_$(corner).txt $(VIEW_MATCH)/flat_$(corner).txt)
+VIEW_MATCH_TABLES := $(foreach corner,SS TT FF,$(VIEW_MATCH)/liberty_$(corner).txt $(VIEW_MATCH)/flat_$(corner).txt)
 
 view-match:
 	@$(call view_match_table,SS,liberty,$(call liberty_tiles,SS))
 	@$(call view_match_table,SS,flat,$(call flat_tiles,SS))
+	@$(call view_match_table,TT,liberty,$(call liberty_tiles,TT))
+	@$(call view_match_table,TT,flat,$(call flat_tiles,TT))
 	@$(call view_match_table,FF,liberty,$(call liberty_tiles,FF))
 	@$(call view_match_table,FF,flat,$(call flat_tiles,FF))
 	@tclsh scripts/compare_views.tcl $(VIEW_MATCH_MARGIN_PS) $(VIEW_MATCH_PESSIMISM_PS) $(VIEW_MATCH_TABLES) > $(VIEW_MATCH)/view_match.txt; \
@@ -107,5 +126,7 @@ view-match-tests:
 handoff-manifest:
 	@MANIFEST_SIGNOFF="build/signoff/mxu/report.json build/signoff/mxu_tile/report.json" \
 		MANIFEST_LEF_CHECK=$(VIEWS_CHECK)/check_block_lef.log MANIFEST_VIEW_MATCH=$(VIEW_MATCH)/view_match.txt \
+		MANIFEST_HANDOFF_SDC=$(HANDOFF_SDC)/check/compare.txt MANIFEST_L2_TRIAL=$(L2_TRIAL)/l2_trial.log \
+		MANIFEST_BLOCK_VIEW_MATCH=$(BLOCK_VIEW_MATCH)/block_view_match.txt \
 		MANIFEST_FLAT_TIMING="$(MEASURE)/flat_timing_SS.log $(MEASURE)/flat_timing_FF.log" \
 		tclsh scripts/handoff_manifest.tcl $(HANDOFF) && cat $(HANDOFF)/MANIFEST.txt

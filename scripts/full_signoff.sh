@@ -47,7 +47,7 @@ for level in mxu_tile mxu; do
 done
 
 # the project's own checks on the final layouts
-for target in measure scan-shift reset-x-final m7-filled check-block-lef view-match; do
+for target in measure scan-shift reset-x-final m7-filled check-block-lef view-match block-view-match handoff-sdc-check l2-trial; do
   step "$target" make --no-print-directory "$target"
   grep -E '^(PASS|FAIL) ' "$log/$target.log" | sed 's/^/      /' >> "$summary"
 done

@@ -32,6 +32,9 @@ foreach report $::env(MANIFEST_SIGNOFF) {
 }
 dict set results lef_check [last_line $::env(MANIFEST_LEF_CHECK)]
 dict set results view_match [last_line $::env(MANIFEST_VIEW_MATCH)]
+dict set results handoff_sdc [last_line $::env(MANIFEST_HANDOFF_SDC)]
+dict set results l2_trial [last_line $::env(MANIFEST_L2_TRIAL)]
+dict set results block_view_match [last_line $::env(MANIFEST_BLOCK_VIEW_MATCH)]
 foreach log $::env(MANIFEST_FLAT_TIMING) corner {SS FF} {
   dict set results flat_$corner [last_line $log]
 }
@@ -41,28 +44,27 @@ dict set results m7_filled [last_line $folder/m7_filled_report.txt]
 set origins {
   mxu.gds                    top-final              {signoff_mxu}
   mxu.def                    top-final              {signoff_mxu}
-  mxu.v                      top-final              {signoff_mxu}
+  mxu.v                      top-final              {signoff_mxu handoff_sdc}
   mxu_tile.gds               tile-final             {signoff_mxu_tile}
-  mxu_tile.v                 tile-final             {signoff_mxu_tile}
+  mxu_tile.v                 tile-final             {signoff_mxu_tile handoff_sdc}
   mxu_tile.lef               tile-views             {signoff_mxu}
   mxu_tile_ss.lib            tile-views             {signoff_mxu view_match}
-  mxu_tile_tt.lib            tile-views             {signoff_mxu}
+  mxu_tile_tt.lib            tile-views             {signoff_mxu view_match}
   mxu_tile_ff.lib            tile-views             {signoff_mxu view_match}
-  mxu.lef                    block-views            {lef_check}
-  mxu_ss.lib                 block-views            {}
-  mxu_tt.lib                 block-views            {}
-  mxu_ff.lib                 block-views            {}
-  mxu_SS.spef                signoff                {signoff_mxu flat_SS view_match}
-  mxu_TT.spef                signoff                {signoff_mxu}
-  mxu_FF.spef                signoff                {signoff_mxu flat_FF view_match}
-  mxu_tile_SS.spef           signoff                {signoff_mxu_tile flat_SS view_match}
-  mxu_tile_TT.spef           signoff                {signoff_mxu_tile}
-  mxu_tile_FF.spef           signoff                {signoff_mxu_tile flat_FF view_match}
-  mxu_func.sdc               constraints/           {signoff_mxu}
-  mxu_shift.sdc              constraints/           {signoff_mxu}
-  mxu_tile_func.sdc          constraints/           {signoff_mxu_tile}
-  mxu_tile_shift.sdc         constraints/           {signoff_mxu_tile}
-  mxu_tile_drivers.sdc       constraints/           {signoff_mxu_tile}
+  mxu.lef                    block-views            {lef_check l2_trial}
+  mxu_ss.lib                 block-views            {block_view_match}
+  mxu_tt.lib                 block-views            {block_view_match}
+  mxu_ff.lib                 block-views            {block_view_match}
+  mxu_SS.spef                signoff                {signoff_mxu flat_SS view_match block_view_match handoff_sdc}
+  mxu_TT.spef                signoff                {signoff_mxu view_match block_view_match}
+  mxu_FF.spef                signoff                {signoff_mxu flat_FF view_match block_view_match handoff_sdc}
+  mxu_tile_SS.spef           signoff                {signoff_mxu_tile flat_SS view_match block_view_match handoff_sdc}
+  mxu_tile_TT.spef           signoff                {signoff_mxu_tile view_match block_view_match}
+  mxu_tile_FF.spef           signoff                {signoff_mxu_tile flat_FF view_match block_view_match handoff_sdc}
+  mxu_func.sdc               handoff-sdc            {handoff_sdc}
+  mxu_shift.sdc              handoff-sdc            {handoff_sdc}
+  mxu_tile_func.sdc          handoff-sdc            {handoff_sdc}
+  mxu_tile_shift.sdc         handoff-sdc            {handoff_sdc}
   flat_timing_SS.rpt         measure-flat-timing-SS {flat_SS}
   flat_timing_FF.rpt         measure-flat-timing-FF {flat_FF}
   m7_filled_report.txt       m7-filled              {m7_filled}
