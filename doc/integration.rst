@@ -96,24 +96,25 @@ on it.
    * - ``mxu.v``
      - the block's netlist, tiles as instances of ``mxu_tile``
      - ``top-final``
-     - sign-off of ``mxu``
+     - sign-off of ``mxu``, the constraints check
    * - ``mxu.lef``
      - the block's abstract
      - ``block-views``
-     - ``check-block-lef``
+     - ``check-block-lef``, ``l2-trial``
    * - ``mxu_ss.lib``, ``mxu_tt.lib``, ``mxu_ff.lib``
-     - the block's timing model at SS, TT and FF
+     - the block's timing model at SS, TT and FF, for both modes
      - ``block-views``
-     - no check of its own
+     - ``block-view-match``
    * - ``mxu_SS.spef``, ``mxu_TT.spef``, ``mxu_FF.spef``
      - sign-off's extraction of the top
      - the sign-off run of ``mxu``
-     - sign-off of ``mxu``, and at SS and FF the flat timing and the view
-       match
+     - sign-off of ``mxu``, the view matches, and at SS and FF the flat
+       timing and the constraints check
    * - ``mxu_func.sdc``, ``mxu_shift.sdc``
-     - the block's constraints in functional and shift mode
-     - copied from ``constraints/``
-     - sign-off of ``mxu``
+     - the block's constraints in functional and shift mode, sourcing
+       nothing
+     - ``handoff-sdc``
+     - ``handoff-sdc-check``
    * - ``mxu_tile.gds``
      - the tile's layout
      - ``tile-final``
@@ -126,24 +127,20 @@ on it.
      - the tile's abstract
      - ``tile-views``
      - sign-off of ``mxu``, which places the tiles by it
-   * - ``mxu_tile_ss.lib``, ``mxu_tile_ff.lib``
-     - the tile's timing model at SS and FF
+   * - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
+     - the tile's timing model at SS, TT and FF
      - ``tile-views``
-     - sign-off of ``mxu``, and the view match
-   * - ``mxu_tile_tt.lib``
-     - the tile's timing model at TT
-     - ``tile-views``
-     - sign-off of ``mxu``
+     - sign-off of ``mxu``, and ``view-match``
    * - ``mxu_tile_SS.spef``, ``mxu_tile_TT.spef``, ``mxu_tile_FF.spef``
      - sign-off's extraction of the tile
      - the sign-off run of ``mxu_tile``
-     - sign-off of ``mxu_tile``, and at SS and FF the flat timing and the
-       view match
-   * - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``, ``mxu_tile_drivers.sdc``
-     - the tile's constraints by mode, and the neighbour drivers that
-       sign-off adds to each mode
-     - copied from ``constraints/``
-     - sign-off of ``mxu_tile``
+     - sign-off of ``mxu_tile``, the view matches, and at SS and FF the
+       flat timing and the constraints check
+   * - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``
+     - the tile's constraints by mode, with the neighbour drivers that
+       sign-off adds to each, sourcing nothing
+     - ``handoff-sdc``
+     - ``handoff-sdc-check``
    * - ``flat_timing_SS.rpt``, ``flat_timing_FF.rpt``
      - flat timing across the hierarchy: the worst path of every neighbour
        pair and check, and the worst register-to-register path
@@ -272,25 +269,41 @@ op_ready and the status outputs have the larger output budget because they
 travel farther inside the core. The minimum input and output delays are 0 in
 both modes.
 
-The SDC files take the reference from a procedure of the sign-off command.
-Each of ``mxu_func.sdc`` and ``mxu_shift.sdc`` sources
-``/opt/signoff/sdc.tcl`` by its absolute path and sets ``outside`` to
-``[at_mean_arrival mx_clk]``, which gives ``-clock mx_clk -reference_pin`` on
-the register nearest the mean arrival at every corner. The core's tools have
-neither the file nor the procedure. In the core's copy the ``source`` line is
-removed, ``outside`` is set to ``-clock mx_clk``, and the mean insertion delay
-L of the corner is added to every input delay and subtracted from every output
-delay, minimum values included. An input budget D then becomes D + L, and an
-output budget D becomes D - L. L is the mean arrival at the strip's flip-flops
-as sign-off measures it:
+The hand-off constraints give every budget as a plain ``set_input_delay`` or
+``set_output_delay`` against ``mx_clk``, with ``-reference_pin`` on the clock
+pin of one of the strip's flip-flops, and source nothing. In both modes that
+flip-flop is ``u_strip.u_drain_buffer.g_entry[7].g_segment[1].segment_q[4]``,
+the one nearest the mean clock arrival of the strip's flip-flops at SS, TT and
+FF together. The first lines of each file give its arrival and the mean:
 
-====== ======================================================
-corner L
-====== ======================================================
-SS     403.4 ps
-TT     299.4 ps
-FF     239.3 ps
-====== ======================================================
+====== ============================ ============================
+corner mean arrival, strip (ps)     reference flip-flop (ps)
+====== ============================ ============================
+SS     403.4                        403.4
+TT     299.4                        299.5
+FF     239.3                        239.2
+====== ============================ ============================
+
+A timer that takes no reference pin can count the budgets from the edge at
+the ``mx_clk`` pin instead. The arrival L of the corner is then added to every
+input delay and subtracted from every output delay, minimum values included.
+The project's own constraint files take the reference from a procedure of the
+sign-off command and are not handed over.
+
+``make handoff-sdc-check`` reads each hand-off file in a plain OpenSTA session
+with the hand-off netlist, sign-off's parasitics and, for the top, the tile's
+Liberty view. It compares the worst setup and hold slack, to registers and to
+outputs, with sign-off's at SS and FF in both modes, for the block and for the
+tile. All 32 agree within 1 ps. The largest difference is 0.72 ps at SS, where
+sign-off picks its reference flip-flop at that corner alone. A copy with the
+``op_ready`` budget 20 ps larger fails the check.
+
+The kit's clock-gate cells give their clock arcs the condition
+ENA + !ENA * SE. With ``scan_en`` held at 1, OpenSTA takes those arcs as
+disabled and leaves every flip-flop behind a clock gate untimed. The checks
+read copies of the kit's sequential libraries without that condition, as
+sign-off does, and a core that times shift mode from the kit's libraries
+must do the same.
 
 The block's Liberty views are written with the propagated clock, so their arcs
 already hold the insertion delay. A core that times the block by its Liberty
@@ -443,19 +456,31 @@ The paths beyond the 2,000 listed keep +47.2 ps of setup at SS, +23.3 ps of
 hold at SS and +6.1 ps of hold at FF. Port paths take their budgets from the
 strip's register nearest the strip's mean clock arrival, as sign-off does. The clock movement is a bound, and it is
 pessimistic where the launch and capture clocks share part of the tree, since
-one L2 wire cannot be in two states under one clock edge. No router trial of
-an L2 wire over the block was made. The abstract check shows only that the
-reserved tracks are free of obstructions.
+one L2 wire cannot be in two states under one clock edge.
+
+``make l2-trial`` routes a wire on every reserved track over the block's
+abstract alone. It places ``mxu.lef`` in a die 2.304 um larger on every side,
+with one net a reserved track from a pin below the block's south edge to one
+above its north edge, and runs the router's global and detailed steps on M6
+and M7. It passes only if every net is routed on M7 on its own track from pin
+to pin and the router reports no violation. All 1,631 nets route straight on
+their tracks with no violation. A copy of the abstract with one M7
+obstruction moved onto a reserved track fails it. The global step runs
+without capacity limits, since every column over the block is full on M7, so
+the trial shows that the reserved tracks route in detail, not that a global
+router plans them. The chip's L2 buses will need their own guides or
+pre-routes over the block.
 
 Tile views
 ----------
 
 The tile's Liberty views time the tiles inside the top's sign-off and inside
 the block's Liberty views. ``make view-match`` checks them against the
-tile's netlist and sign-off's tile parasitics at SS and FF. It times the
+tile's netlist and sign-off's tile parasitics at SS, TT and FF. It times the
 top twice at each corner, once with the tiles as their Liberty views and once
-flat, and compares the worst setup and hold slack of every neighbour pair
-(tile to tile, strip to tile, tile to strip and the scan turns).
+flat, and compares the worst slack of every neighbour pair (tile to tile,
+strip to tile, tile to strip and the scan turns), setup at SS and hold at
+every corner.
 
 The core may take the tile views to read at most 10 ps optimistic (Liberty
 slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
@@ -491,7 +516,65 @@ The delivered views give these differences, Liberty slack less flat slack:
 
 The views read at most 6.8 ps optimistic. For setup at SS they read the scan
 turns 32.8 ps pessimistic, which gives the core less slack than the layout
-has, never more. The tile's TT view is not compared.
+has, never more. The TT view is compared for hold, and reads from
+-18.8 ps (the scan turn) to +5.2 ps.
+
+Block views
+-----------
+
+The block's Liberty views are written from the routed top, one corner a
+session, with the tiles timed by their own views and the layout tool's
+extraction, and from the functional constraints without their driving cells.
+``make block-view-match`` compares them with the flat timing of the routed
+block (the tiles' netlists and sign-off's parasitics) at every port: setup
+and hold from each input to its first registers, and the latest and earliest
+clock to each output. Each corner is timed twice with the same constraints,
+once with the block as its Liberty cell in a wrapper and once flat, and the
+worst slack of every port and check is compared.
+
+The functional views serve both modes. The scan flip-flops check their scan
+input whatever ``scan_en`` holds, so no port path is lost in the functional
+view, and views written in shift mode differed only in their names. The check
+therefore times the functional view against the flat block in both modes.
+
+The views may read at most 10 ps optimistic (view slack above flat slack) and
+at most 15 ps pessimistic. Most of the difference comes from the two
+extractions: against the flat block on the layout tool's own parasitics the
+SS view reads within -3.9 and +0.6 ps, while the two extractions alone move
+the flat port slacks by -9.5 to +8.1 ps. The delivered views give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 36 16
+
+   * - corner
+     - most optimistic
+     - most pessimistic
+     - verdict
+   * - SS
+     - +7.9 ps, earliest clock to ``dr_data[60]``
+     - -9.7 ps, latest clock to ``dr_data[246]``
+     - pass
+   * - TT
+     - +5.3 ps, earliest clock to ``dr_data[246]``
+     - -6.2 ps, latest clock to ``dr_data[60]``
+     - pass
+   * - FF
+     - +4.1 ps, hold at ``scan_in[0]``
+     - -4.5 ps, latest clock to ``dr_data[60]``
+     - pass
+
+Shift mode gives the same figures at each corner. A view with one arc moved by
+20 ps, the FF view given as the SS one, a view with a port missing and one
+with a port's arcs removed each fail the check.
+
+The views' own session, in ``build/top/views``, reports a worst hold slack of
++2.1 ps at FF, against sign-off's +6.1 ps. That figure is of the session, not
+of the view. The session reads no driving cell, which costs 2.1 ps on the
+worst input path, and it picks its reference flip-flop for the port budgets
+before it reads its parasitics, so that flip-flop lies 3.2 ps early against
+the mean. Its own extraction gives 1.2 ps back. The Liberty arcs do not
+depend on the budgets, and the comparison above times the views themselves.
 
 Known limits and open items
 ---------------------------
@@ -510,19 +593,20 @@ gives the verdict lines of the release build.
      - Passes. The bound on the clock movement is pessimistic where launch
        and capture share part of the tree.
    * - L2 wires over the block
-     - No router trial was made. The abstract check shows the 1,631 reserved
-       tracks free of obstructions.
+     - All 1,631 reserved tracks route in detail over the abstract. The trial
+       routes no chip net beside them, does not take the wires up to M8, and
+       runs the global step without capacity limits.
    * - block Liberty views
-     - No check of their own. They are written from the signed-off layout,
-       with the tiles timed by their Liberty views, so they carry the tile
-       views' margin.
+     - Within 10 ps optimistic and 15 ps pessimistic of flat timing at every
+       port, at SS, TT and FF in both modes. Most of the difference comes
+       from the two extractions.
    * - tile Liberty views
      - The views read up to 32.8 ps pessimistic on the four scan turns, within
-       the 40 ps allowed. The TT view is not compared.
-   * - SDC files
-     - They source ``/opt/signoff/sdc.tcl`` by absolute path and call
-       ``at_mean_arrival``. The core replaces both as given under Port
-       budgets.
+       the 40 ps allowed. The TT view is compared for hold only.
+   * - constraints
+     - The hand-off files name their reference flip-flop and source nothing.
+       Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
+       their condition.
    * - parasitics
      - One extraction serves SS, TT and FF. The tile's M6 under the top's
        M7 wires is counted by neither level's extraction. Coupling between

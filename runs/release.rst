@@ -59,3 +59,20 @@ eccbf1f with a clean tree and a passing check for every file that has one.
 Later commits add only documents, run records and a shared walk over M7
 shapes in the layout scripts, which gives the same counts and the same
 parasitics on the release layouts.
+
+Release 1.0 on another machine
+------------------------------
+
+A clean ``make signoff`` of cc7ea4c, whose layouts and checks are those of
+eccbf1f, ran on another machine of the same kind with an empty build folder
+at 8 threads. It passed every step in 2 h 8 min, with SIGNOFF PASS on
+``mxu_tile`` (28 checks) and on ``mxu`` (30, lock passing), and gave the
+figures above to 0.1 ps. Its two layout steps took 112 s and 131 s, against
+85 s and 99 s here. The tile's wire length there was 84,254 um and its
+sign-off power 6.419 mW, the same as this machine's release run
+(``wire_length_um=84254``, ``power_mw=6.4186``). The 84,328.5 um and
+6.348 mW then in runs/signoff.csv came from an earlier build of the tile
+(49e70b0, tile setup +38.1 ps), which that table still held. The table now
+holds the figures of release 1.0.1. No run here has shown two machines
+building different layouts from one commit, but only these figures were
+compared.

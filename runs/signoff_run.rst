@@ -28,9 +28,13 @@ from it.
     ended 2026-12-24 05:47 UTC
     failed: m7-filled view-match
 
-The layout steps are short because the layout tool reuses its own earlier
-results for a stage whose inputs are unchanged; the tile's and top's figures
-equal those of the stage-by-stage builds of the same content. The lock check
+The build folder was empty, so both layouts were built from synthesis on,
+and the step times are what the layout tool took on this machine. This run's
+stage logs were not kept; those of the release run at eccbf1f, also from an
+empty folder (runs/release.rst), give 1.75 s of wall time and 9.6 s of CPU
+time for the tile's detailed routing at 8 threads, and show no earlier
+result being reused. The tile's and top's sign-off figures equal those of the
+stage-by-stage builds of the same content. The lock check
 reads N/A because this clone has no locked folder beside it; in the working
 checkout it passes (``signoff lock``: 0 of 2 locked files missing or
 changed).
