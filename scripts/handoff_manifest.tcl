@@ -94,7 +94,7 @@ foreach file [lsort [glob -nocomplain -tails -directory $folder *]] {
 }
 
 set out [open $folder/MANIFEST.txt w]
-puts $out "hand-off of mxu and mxu_tile"
+puts $out "hand-off of mxu and mxu_tile, release $::env(MANIFEST_RELEASE)"
 puts $out "commit $commit, [expr { $changed ? "with $changed files changed or new against it" : "clean tree" }]"
 puts $out ""
 puts $out [format "%-22s %10s  %-22s %s" file bytes "make target" "checked by"]
