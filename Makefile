@@ -40,6 +40,9 @@ include tools/flow.mk
 -include mk/handoff_sdc.mk
 -include mk/l2_trial.mk
 -include tools/scan.mk
+-include tools/eco.mk
+-include mk/eco_sources.mk
+-include mk/eco_layout.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \

@@ -23,7 +23,7 @@ dr_index   out   3       row index for kind 0, else 0
 dr_data    out   256     eight FP32 values, value n in bits 32n+31 to 32n
 dr_ready   in    1       the core takes the drain beat offered in this cycle
 st_busy    out   1       a product or a drain is in progress
-st_error   out   1       a reserved beat type was accepted since reset
+st_error   out   1       a beat in error was accepted since reset (see Status)
 scan_en    in    1       scan shift enable, 0 in functional mode
 scan_in    in    6       scan chain inputs
 scan_out   out   6       scan chain outputs
@@ -119,8 +119,27 @@ after the edge at which the final drain beat of the product is taken, or, for
 a product that selects no drain, after the edge at which its last operand is
 taken, unless a later product is then open or draining.
 
-st_error rises in the cycle after a reserved beat is accepted and stays high
-until reset.
+st_error rises after the edge at which a beat in error is taken, and stays
+high until reset. If that beat is taken at edge A, st_error is low after edge
+A - 1 (unless an earlier beat in error set it) and high after edge A. The
+beats in error depend on the release:
+
+================================================ ============ ========
+beat                                             1.0, 1.0.1   1.1
+================================================ ============ ========
+reserved type (110, 111)                         error        error
+operand marked first (001, 011) while open       no error     error
+operand marked first after a last operand        no error     no error
+================================================ ============ ========
+
+A product is open at the ports from the edge at which its first operand is
+taken until the edge at which an operand marked last is taken, and a reset
+closes it. An operand marked first taken at edge A is therefore in error when
+an operand marked first was taken at an earlier edge F, no operand marked last
+was taken from F to A - 1, and no reset came between. This holds whether or not
+beats were taken in the cycles between F and A. An operand marked first that
+is taken at the edge after a last operand, or later while that product merges
+or its drain is held by dr_ready low, opens the next product and is no error.
 
 Requests that meet
 ------------------
@@ -132,7 +151,13 @@ mode packet between a product's first and last      applies to that product if a
 mode packet while a drain is in flight              the drain in flight keeps its selection
 seed packet in the middle of a product              operands accepted after it use the new sequence
 operand marked first while a product is open        closes nothing, restarts the banks at +0 (the old
-                                                    product is dropped without a drain)
+                                                    product is dropped without a drain), and from
+                                                    release 1.1 sets st_error
+first and last operand while a product is open      the old product is dropped without a drain, the
+                                                    new one drains as a product of one operand, and
+                                                    from release 1.1 st_error is set
+operand marked first after a last, the product      opens the next product, the drain of the closed
+merging or draining                                 one is unchanged, st_error is not set
 operand not marked first after reset                adds into banks of unknown content
 last operand while the previous drain is held       waits in the input buffer, op_ready falls
 reserved type                                       taken, sets st_error, no other effect

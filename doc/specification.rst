@@ -117,6 +117,17 @@ Note that a bank holding a flushed -0 merges with a +0 bank to +0.
 Operands that arrive before any first operand after reset add into banks of
 unknown content, and the drain of such a product returns unknown data.
 
+An operand marked first that is accepted while a product is open (its first
+operand accepted and its last not yet) restarts the banks at +0 and starts a
+new product. The open product is dropped and returns no drain beat. In
+releases 1.0 and 1.0.1 nothing at the ports shows the drop. From release 1.1
+the strip's status register also sets ``st_error`` at the edge that accepts
+such a beat, as it does for a reserved beat, so ``st_error`` is high after
+that edge and stays high until reset. An operand marked first that is accepted
+after a last operand, while that product merges or drains or once it has
+drained, sets nothing. What the ports show is given in the interface manual
+(Mortar-MXU interface, sections Status and Requests that meet).
+
 Column results
 ~~~~~~~~~~~~~~
 
@@ -565,3 +576,10 @@ signed off on it. The die outline at freeze is 313.092 x 285.39 um
 (89,353 um2), with the tile at 63.45 x 63.45 um on a 69.12 um pitch. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is made as an ECO on the frozen design's database.
+
+Release 1.1 is such an ECO, in which a first operand while a product is open
+sets ``st_error`` (section Banks and merge). The frozen RTL, model and
+testbench stay as they are, so the release 1.0 database still rebuilds from
+them. The changes to the strip and the testbench are kept as patches that the
+build applies to a copy of the frozen sources, and the copy has a sign-off
+configuration of its own with the same limits.

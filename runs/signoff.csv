@@ -13,6 +13,20 @@ mxu,setup_slack_ns,0.098352
 mxu,synth_cells,7968
 mxu,timed_endpoints,26796
 mxu,wire_length_um,167704
+mxu_eco,bench_column_latency_cycles,25
+mxu_eco,bench_products_per_cycle,60.87
+mxu_eco,cell_area_um2,2419.64
+mxu_eco,core_area_um2,89353.3
+mxu_eco,die_area_um2,89353.3
+mxu_eco,excepted_endpoints,0
+mxu_eco,exceptions,2
+mxu_eco,hold_slack_ns,0.006187
+mxu_eco,period_ns,1.111
+mxu_eco,power_mw,108.775
+mxu_eco,setup_slack_ns,0.089319
+mxu_eco,synth_cells,7958
+mxu_eco,timed_endpoints,26796
+mxu_eco,wire_length_um,167676
 mxu_tile,bench_column_latency_cycles,25
 mxu_tile,bench_products_per_cycle,60.87
 mxu_tile,cell_area_um2,2456.56
