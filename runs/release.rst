@@ -1,5 +1,53 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 5d59b97. It keeps the RTL, the layouts and the outline
+of release 1.0 and adds checks and views for the core's integration: hand-off
+constraints that source nothing, the block's Liberty views compared with flat
+timing at every port, the tile's TT view in the view match and an L2 routing
+trial over the block's abstract (runs/handoff_checks.rst). A clean clone of
+it, with an empty build folder and the locked limits beside it, ran
+``make signoff`` once at 8 threads and then ``signoff run --release`` on the
+tile and on the top, each with a folder of its own, after ``make signoff``
+had ended. Every step passed::
+
+    commit 5d59b97ae7409ad747278c24ad91a1a4a9ad6f01, 8 threads, started 2026-12-24 13:25 UTC
+    PASS  tile-layout  60 s
+    PASS  top-layout  65 s
+    PASS  signoff-mxu_tile  407 s
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  signoff-mxu  1254 s
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  measure  663 s
+    PASS  scan-shift  4 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  907 s
+    PASS  check-block-lef  2 s
+    PASS  view-match  572 s
+    PASS  block-view-match  814 s
+    PASS  handoff-sdc-check  211 s
+    PASS  l2-trial  1 s
+    PASS  handoff  0 s
+    ended 2026-12-24 14:48 UTC
+    every step passed
+
+    signoff run signoff/mxu_tile.toml --release   (560 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    TOP_RELEASE_LINES
+
+Every verdict line of the checks that release 1.0 also ran is the same as in
+its run, so every figure of release 1.0 stands. The new checks gave the
+figures in runs/handoff_checks.rst, the same to 0.1 ps as the development
+runs recorded there. The hand-off manifest names release 1.0.1, commit
+5d59b97 with a clean tree, and a passing check for every file.
+runs/signoff.csv holds sign-off's main figures of both levels from
+``signoff run --record`` in the same clone after the release runs.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit eccbf1f. A clean clone of it, with an empty build
 folder and the locked limits beside it, ran ``make signoff`` once at 8
@@ -36,7 +84,7 @@ project checks, on the layouts and sign-off outputs that it had finished.
 The lock check passed in every run (0 of 2 locked files missing or changed).
 
 Figures
--------
+~~~~~~~
 
 Every sign-off and measured figure equals that of the clean run at 430332d
 (runs/signoff_run.rst), which built the same layouts: tile setup +23.8 ps at
@@ -61,7 +109,7 @@ shapes in the layout scripts, which gives the same counts and the same
 parasitics on the release layouts.
 
 Release 1.0 on another machine
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clean ``make signoff`` of cc7ea4c, whose layouts and checks are those of
 eccbf1f, ran on another machine of the same kind with an empty build folder

@@ -8,8 +8,11 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-Release 1.0 is commit eccbf1f, signed off at both levels; its figures are
-in the table below and its record in runs/release.rst.
+Release 1.0.1 is commit 5d59b97, signed off at both levels. It has the
+layouts of release 1.0 (eccbf1f) and adds hand-off constraints that source
+nothing, checks of the block's Liberty views and of the tile's TT view, and an
+L2 routing trial over the block's abstract. Its figures are in the table below
+and its record in runs/release.rst.
 
 ![routed top](runs/mxu_routed.png)
 
@@ -19,15 +22,12 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-Release 1.0 is commit eccbf1f, and it is signed off. One `make signoff`
-from a clean checkout of it, with an empty build folder, rebuilt both levels
-to GDS, gave SIGNOFF PASS on `mxu_tile` and on `mxu`, and passed every project
-check; `signoff run --release` then passed at both levels (runs/release.rst).
-The figures below come from that run. An earlier clean run at 430332d built
-the same layouts and gave the same sign-off figures, but two project checks
-failed there on faults of the checks, since fixed (runs/signoff_run.rst).
-Commits after eccbf1f add only documents, run records and a refactor of the
-layout scripts that gives the same results.
+Release 1.0.1 is commit 5d59b97, and it is signed off. One `make signoff`
+from a clean checkout of it, with an empty build folder and the locked limits
+beside it, rebuilt both levels to GDS, gave SIGNOFF PASS on `mxu_tile` and on
+`mxu`, and passed every project check; `signoff run --release` then passed at
+both levels (runs/release.rst). The figures below come from that run. They
+equal those of release 1.0 (eccbf1f), whose layouts are the same.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -37,8 +37,11 @@ layout scripts that gives the same results.
 | clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.1 ps at FF | sign-off |
 | flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +334.9 ps at SS, hold +12.2 ps at SS and +15.2 ps at FF; every path: setup +23.8 ps, hold +12.2 ps at SS and +6.4 ps at FF | `make measure-flat-timing` |
 | flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF | `make m7-filled` |
-| tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic; up to 32.8 ps pessimistic on the scan turn (allowed 40 ps) | `make view-match` |
+| tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic (SS, TT and FF); up to 32.8 ps pessimistic on the scan turn (allowed 40 ps) | `make view-match` |
+| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +7.9 to -9.7 ps at SS, +5.3 to -6.2 at TT, +4.1 to -4.5 at FF, both modes | `make block-view-match` |
+| hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 within 0.72 ps (both levels, both modes, SS and FF) | `make handoff-sdc-check` |
 | block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | `make check-block-lef` |
+| L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | `make l2-trial` |
 | throughput | at least 59.0 products a cycle | 60.87 | bench `test=workload` |
 | column-result latency | at most 30 cycles | 25 | every bench run |
 | skew, all tiles and the strip | at most 100 ps | 53.5 ps at SS, 20.4 ps at FF (10.8 ps in a tile, 3.9 ps between tile pins, strip 31.5 ps outside the array's arrivals) | `make measure-skew` |
@@ -74,7 +77,10 @@ stated margin (runs/top_repeat.rst); the east-margin scan turns held to the
 neighbour-net rule; one tile LEF for the top and the hand-off; review case S1,
 timing with every reserved M7 track filled (runs/m7_filled.rst); the block's
 own LEF and Liberty, checked against the routed top and the tile's views
-(runs/handoff_views.rst).
+(runs/handoff_views.rst); hand-off constraints that source nothing and match
+sign-off, the block's Liberty views checked at every port, the tile's TT view
+compared, an L2 routing trial over the abstract, and every bad-input run
+repeated on the release layouts (runs/handoff_checks.rst).
 
 Open and known limits:
 - One mutant of the top's draw survives, in the column maximum of tile
@@ -106,21 +112,27 @@ Open and known limits:
     its valid bit is set, and `col_out` is read only in such cycles.
   - 109, `link_out_q` stuck at 1: the register has no reset and loads 1 at
     every edge, so it differs only before the first edge.
-- The clock's budgets count from the mean clock arrival through the sign-off
-  command's `at_mean_arrival`, which the SDC sources by absolute path; the
-  integration notes give the values to use outside this machine.
+- The project's constraints take the port budgets from the sign-off
+  command's `at_mean_arrival` by absolute path. The hand-off carries
+  constraints that name the reference flip-flop instead and source nothing.
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
   check passes (32.6 ps at the top, limit 60 ps).
 - The lock check reads N/A in a checkout that has no locked folder beside it;
   the release checkout had it and passed.
-- The block's own Liberty has no check of its own and comes from the flow's
-  extraction (its hold at FF reads +2.1 ps against sign-off's +6.1 ps). No
-  router trial of an L2 wire over the block was made, and the tile's TT view
-  is not compared with flat timing.
-- The bad-input runs of the filled-M7 timing, the block LEF rules and the
-  view match were made on the layouts of 75cb21b, before the port-budget
-  change of the filled-M7 timing.
+- The block's Liberty views are written from the layout tool's extraction.
+  Against flat timing with sign-off's parasitics they read up to 7.9 ps
+  optimistic and 9.7 ps pessimistic, most of it from the two extractions.
+  The views' own session reports +2.1 ps of hold at FF because it reads no
+  driving cell and picks its reference flip-flop before its parasitics. The
+  Liberty arcs do not depend on that (runs/handoff_checks.rst).
+- The L2 routing trial runs the router's global step without capacity
+  limits, since every M7 column over the block is full, and routes no chip
+  net beside the reserved tracks. The tile view match compares setup at SS
+  only.
+- Timing of shift mode in plain OpenSTA needs copies of the kit's sequential
+  libraries without the clock gates' arc condition, which the checks make in
+  the build folder.
 
 ## Build and test
 
@@ -138,17 +150,19 @@ a line `N passed, N failed`.
 `make signoff` runs scripts/full_signoff.sh: both levels to GDS with the
 tile's and the block's views, the sign-off command on the tile and then the
 top, the project's own checks (`measure`, `scan-shift`, `reset-x-final`,
-`m7-filled`, `check-block-lef`, `view-match`) and `make handoff`. Each step's
+`m7-filled`, `check-block-lef`, `view-match`, `block-view-match`,
+`handoff-sdc-check`, `l2-trial`) and `make handoff`. Each step's
 wall time and verdict lines go to `build/signoff-steps/summary.txt`, and the
 call fails if any step fails. `make handoff` fills `build/handoff` with both
 levels' GDS, LEF, Liberty at SS, TT and FF, netlists, sign-off's parasitics
-by corner, the constraints of each mode, the flat timing reports and the
+by corner, the constraints of each mode (sourcing nothing), the flat timing reports and the
 filled-M7 report, with `MANIFEST.txt` naming the make target, commit and
-checking run of each file. Other targets: `synth-tile`, `tile-final`,
+checking run of each file and the release. Other targets: `synth-tile`, `tile-final`,
 `tile-views`, `synth-top`, `top-final`, `block-views`, `bench`,
 `bench-crosscheck`, `variant-2`, `reset-x`, `scan-shift`, `measure`,
 `measure-tests`, `m7-filled-tests`, `check-block-lef-tests`,
-`view-match-tests`, `pictures`, `pictures-routed`.
+`view-match-tests`, `block-view-match-tests`, `handoff-sdc-tests`,
+`l2-trial-tests`, `pictures`, `pictures-routed`.
 
 The project needs the installed tools listed in
 [tools/README.rst](tools/README.rst) (synthesis, place and route, the
@@ -162,4 +176,5 @@ command, which is the project's sign-off.
 - doc/interface.rst: ports, packets and what the ports show
 - doc/design_review.rst: review findings and the test or run that covers each
 - doc/integration.rst: notes for the core's integration
-- runs/: the run table, a record of each run that decided something, and runs/signoff.csv
+- runs/: the run table, a record of each run that decided something, and
+  runs/signoff.csv, sign-off's main figures, written by `signoff run --record`
