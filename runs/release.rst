@@ -36,7 +36,8 @@ had ended. Every step passed::
 
     signoff run signoff/mxu_tile.toml --release   (560 s)
     SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    TOP_RELEASE_LINES
+    signoff run signoff/mxu.toml --release        (1,696 s)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every verdict line of the checks that release 1.0 also ran is the same as in
 its run, so every figure of release 1.0 stands. The new checks gave the
