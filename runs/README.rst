@@ -131,3 +131,25 @@ markers that stock blocks also show.
      - 0
      - 2,456.5 (tile), 2,419.1 (top)
      - release.rst
+   * - release 1.0.1, make signoff and --release
+     - 5d59b97
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels, every project check passes with the hand-off checks, release bars pass
+     - +23.8 tile, +89.3 top
+     - 0
+     - +6.4 tile, +6.1 top
+     - 0
+     - 0
+     - 2,456.5 (tile), 2,419.1 (top)
+     - release.rst, handoff_checks.rst
+   * - release 1.1 ECO on the released top
+     - 5677e22
+     - top (ECO)
+     - GDS, SIGNOFF PASS with the frozen table
+     - +89.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,419.6
+     - eco_st_error.rst
