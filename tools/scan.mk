@@ -1,7 +1,7 @@
 # scan shift through every chain of the routed netlists, in the simulator and in Verilator
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
-SCAN_NETLISTS := build/top/final/mxu.v build/tile/final/mxu_tile.v
+SCAN_NETLISTS ?= build/top/final/mxu.v build/tile/final/mxu_tile.v
 SCAN_CELLS := $(VERIFY_BUILD)/cells/models.f
 SCAN_THREADS ?= 4
 

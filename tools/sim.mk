@@ -133,7 +133,7 @@ reset-x-netlist: $(VERIFY_BUILD)/cells/models.f $(RESET_X_BENCH)
 	@$(call reset_x_run,-nospecify -f $(VERIFY_BUILD)/cells/models.f rtl/mxu_pkg.sv $(RESET_X_NETLISTS),$(VERIFY_BUILD)/reset_x/netlist.log)
 
 # the same check on the routed netlists, with their clock trees, hold buffers and scan chains
-RESET_X_FINAL_NETLISTS := build/top/final/mxu.v build/tile/final/mxu_tile.v
+RESET_X_FINAL_NETLISTS ?= build/top/final/mxu.v build/tile/final/mxu_tile.v
 
 reset-x-final: $(VERIFY_BUILD)/cells/models.f $(RESET_X_BENCH)
 	@for netlist in $(RESET_X_FINAL_NETLISTS); do \
