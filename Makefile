@@ -43,6 +43,7 @@ include tools/flow.mk
 -include tools/eco.mk
 -include mk/eco_sources.mk
 -include mk/eco_layout.mk
+-include mk/eco_checks.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \

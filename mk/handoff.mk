@@ -123,10 +123,12 @@ view-match-tests:
 		then echo "caught the fast view at the slow corner"; else echo "MISS: the fast view passes at the slow corner"; exit 1; fi
 
 # list of the hand-off with the build and the check of each file
-RELEASE := 1.0.1
+RELEASE ?= 1.0.1
+HANDOFF_SIGNOFF ?= build/signoff/mxu/report.json build/signoff/mxu_tile/report.json
+HANDOFF_TOP_TARGET ?= top-final
 
 handoff-manifest:
-	@MANIFEST_RELEASE=$(RELEASE) MANIFEST_SIGNOFF="build/signoff/mxu/report.json build/signoff/mxu_tile/report.json" \
+	@MANIFEST_RELEASE=$(RELEASE) MANIFEST_SIGNOFF="$(HANDOFF_SIGNOFF)" MANIFEST_TOP_TARGET=$(HANDOFF_TOP_TARGET) \
 		MANIFEST_LEF_CHECK=$(VIEWS_CHECK)/check_block_lef.log MANIFEST_VIEW_MATCH=$(VIEW_MATCH)/view_match.txt \
 		MANIFEST_HANDOFF_SDC=$(HANDOFF_SDC)/check/compare.txt MANIFEST_L2_TRIAL=$(L2_TRIAL)/l2_trial.log \
 		MANIFEST_BLOCK_VIEW_MATCH=$(BLOCK_VIEW_MATCH)/block_view_match.txt \

@@ -1,5 +1,6 @@
 HANDOFF_SDC ?= build/handoff_sdc
 HANDOFF_SDC_THREADS ?= 4
+HANDOFF_SDC_JOBS ?= 4
 
 # constraints of each level and mode as the hand-off carries them, with the port budgets against a
 # named register's clock pin, so that they source nothing
@@ -7,23 +8,25 @@ sdc_sources.mxu_func := constraints/mxu_func.sdc
 sdc_sources.mxu_shift := constraints/mxu_shift.sdc
 sdc_sources.mxu_tile_func := constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
 sdc_sources.mxu_tile_shift := constraints/mxu_tile_shift.sdc constraints/mxu_tile_drivers.sdc
-sdc_def.mxu := build/top/final/mxu.def
+sdc_def.mxu ?= build/top/final/mxu.def
 sdc_def.mxu_tile := build/tile/final/mxu_tile.def
 sdc_lefs.mxu := $(KIT_LEFS) build/tile/views/mxu_tile.lef
 sdc_lefs.mxu_tile := $(KIT_LEFS)
 sdc_macro_lib.mxu := build/tile/views/mxu_tile_CORNER.lib
 sdc_macro_lib.mxu_tile :=
-sdc_netlist.mxu := build/top/final/mxu.v
+sdc_netlist.mxu ?= build/top/final/mxu.v
 sdc_netlist.mxu_tile := build/tile/final/mxu_tile.v
+sdc_signoff.mxu ?= build/signoff/mxu
+sdc_signoff.mxu_tile := build/signoff/mxu_tile
 
 HANDOFF_SDC_FILES := $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(HANDOFF_SDC)/$(level)_$(mode).sdc))
 
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1)_$(2).sdc: $$(sdc_sources.$(1)_$(2)) $$(sdc_def.$(1)) build/signoff/$(1)/report.json scripts/handoff_sdc.tcl \
+$(HANDOFF_SDC)/$(1)_$(2).sdc: $$(sdc_sources.$(1)_$(2)) $$(sdc_def.$(1)) $$(sdc_signoff.$(1))/report.json scripts/handoff_sdc.tcl \
 		$(VIEWS_KIT_LIB)/done
 	@mkdir -p $(HANDOFF_SDC)
 	@SDC_LEVEL=$(1) SDC_LEFS="$$(sdc_lefs.$(1))" SDC_DEF=$$(sdc_def.$(1)) SDC_LIB_DIR=$(VIEWS_KIT_LIB) \
-		SDC_MACRO_LIB=$$(sdc_macro_lib.$(1)) SDC_SPEF=build/signoff/$(1)/parasitics/CORNER.spef \
+		SDC_MACRO_LIB=$$(sdc_macro_lib.$(1)) SDC_SPEF=$$(sdc_signoff.$(1))/parasitics/CORNER.spef \
 		SDC_FILES="$$(sdc_sources.$(1)_$(2))" SDC_OUT=$$@ \
 		openroad -exit -no_splash -threads $(HANDOFF_SDC_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$(1)_$(2).log 2>&1 \
 		|| { grep -E '^(FAIL|Error)' $(HANDOFF_SDC)/$(1)_$(2).log; rm -f $$@; exit 1; }
@@ -39,7 +42,7 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 HANDOFF_SDC_MARGIN_PS ?= 1
 HANDOFF_SDC_CHECK := $(HANDOFF_SDC)/check
 sdc_check = mkdir -p $(dir $(5)) && CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(sdc_netlist.$(1)) \
-	CHECK_SPEF=build/signoff/$(1)/parasitics/$(3).spef CHECK_SDC="$(4)" CHECK_LIB_DIR=$(VIEWS_KIT_LIB) \
+	CHECK_SPEF=$(sdc_signoff.$(1))/parasitics/$(3).spef CHECK_SDC="$(4)" CHECK_LIB_DIR=$(VIEWS_KIT_LIB) \
 	CHECK_MACRO_LIB=$(subst CORNER,$(call lower_corner,$(3)),$(sdc_macro_lib.$(1))) CHECK_TABLE=$(5) \
 	sta -no_splash -threads $(HANDOFF_SDC_THREADS) -exit scripts/handoff_sdc_check.tcl > $(5:.txt=.log) 2>&1 \
 	|| { grep -E '^(FAIL|Error)' $(5:.txt=.log); exit 1; }
@@ -59,10 +62,10 @@ comma := ,
 
 handoff-sdc-check: $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF_SDC_CHECK)
-	@$(MAKE) --no-print-directory -j 4 $(HANDOFF_SDC_TABLES)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SDC_TABLES)
 	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) \
-		build/signoff/mxu/report.json=$(call sdc_tables_of,mxu) \
-		build/signoff/mxu_tile/report.json=$(call sdc_tables_of,mxu_tile) > $(HANDOFF_SDC_CHECK)/compare.txt; \
+		$(sdc_signoff.mxu)/report.json=$(call sdc_tables_of,mxu) \
+		$(sdc_signoff.mxu_tile)/report.json=$(call sdc_tables_of,mxu_tile) > $(HANDOFF_SDC_CHECK)/compare.txt; \
 		status=$$?; cat $(HANDOFF_SDC_CHECK)/compare.txt; exit $$status
 
 # a bad input: the top's constraints with the op_ready budget 20 ps tighter must fail at SS
@@ -72,7 +75,7 @@ handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func.sdc
 	@if cmp -s $(HANDOFF_SDC)/mxu_func.sdc $(HANDOFF_SDC)/bad/mxu_func.sdc; then \
 		echo "MISS: the op_ready budget was not found to change"; exit 1; fi
 	@$(call sdc_check,mxu,func,SS,$(HANDOFF_SDC)/bad/mxu_func.sdc,$(HANDOFF_SDC)/bad/mxu_func_SS.txt)
-	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) build/signoff/mxu/report.json=$(HANDOFF_SDC)/bad/mxu_func_SS.txt \
+	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) $(sdc_signoff.mxu)/report.json=$(HANDOFF_SDC)/bad/mxu_func_SS.txt \
 		> $(HANDOFF_SDC)/bad/compare.txt; status=$$?; grep '^FAIL' $(HANDOFF_SDC)/bad/compare.txt | sed 's/^/  /'; \
 		if [ $$status -ne 0 ] && grep -q '^FAIL mxu output_setup/func/SS' $(HANDOFF_SDC)/bad/compare.txt; \
 		then echo "caught the changed op_ready budget"; else echo "MISS: the changed op_ready budget passes"; exit 1; fi

@@ -1,4 +1,4 @@
-MEASURE := build/measure
+MEASURE ?= build/measure
 MEASURE_THREADS ?= 4
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 MEASURE_LIB_DIR := $(MEASURE_PLATFORM)/lib/NLDM

@@ -16,8 +16,11 @@ proc last_line { file } {
 }
 
 set results {}
+# a report is given as LEVEL=PATH, or as a path whose folder names the level
 foreach report $::env(MANIFEST_SIGNOFF) {
-  set level [file tail [file dirname $report]]
+  if { ![regexp {^(\w+)=(.+)$} $report -> level report] } {
+    set level [file tail [file dirname $report]]
+  }
   set verdict "not run, $report is missing"
   if { [file readable $report] } {
     set in [open $report]
@@ -68,6 +71,9 @@ set origins {
   flat_timing_SS.rpt         measure-flat-timing-SS {flat_SS}
   flat_timing_FF.rpt         measure-flat-timing-FF {flat_FF}
   m7_filled_report.txt       m7-filled              {m7_filled}
+}
+if { [info exists ::env(MANIFEST_TOP_TARGET)] } {
+  set origins [string map [list top-final $::env(MANIFEST_TOP_TARGET)] $origins]
 }
 
 set commit [string trim [exec git rev-parse HEAD]]
