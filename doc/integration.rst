@@ -9,6 +9,16 @@ places the block with its west edge facing the vector unit and reads the
 hand-off in ``build/handoff`` as given. The ports' function is specified in
 the interface manual (Mortar-MXU interface).
 
+Release 1.1 changes one behaviour of the block: an operand marked first that
+is accepted while a product is open also sets ``st_error`` (Mortar-MXU
+interface, section Status). It is an ECO of four gates in the strip on the
+release 1.0.1 layout. Ports, pins, outline, clock tree and the placement of
+every other cell are unchanged, and ``make eco-handoff`` writes its hand-off to
+``build/eco/handoff`` with the same files as below. The figures in these notes
+are those of release 1.0.1. The ECO's checks gave the same figures, except
+4 cells more in the strip, hold at FF of +6.2 ps at sign-off and +13.8 ps of
+hold at SS with the reserved tracks filled. Release 1.1 is not yet released.
+
 Block
 -----
 

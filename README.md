@@ -14,6 +14,13 @@ nothing, checks of the block's Liberty views and of the tile's TT view, and an
 L2 routing trial over the block's abstract. Its figures are in the table below
 and its record in runs/release.rst.
 
+Release 1.1 is in progress and not released. It changes one behaviour: an
+operand marked first that is accepted while a product is open also sets
+`st_error` (interface manual, section Status). It is made as an ECO on the
+released top's routed database, and its own sign-off configuration gives
+SIGNOFF PASS on this machine; the clean-checkout run that would release it has
+not been made (see Status).
+
 ![routed top](runs/mxu_routed.png)
 
 The routed top, 313.092 x 285.39 um: the strip on the west, sixteen tiles on
@@ -64,6 +71,30 @@ the clock trees, repair and hold cells. The plan estimated 28,000 a tile and
 largest legal value, so the planned size is corrected to these counts, and
 the limits hold the cell counts to twice the synthesized ones.
 
+## Release 1.1 ECO
+
+The frozen RTL, model, testbench and layout scripts stay as they are, so
+`make top-final` still rebuilds the release database. The RTL and testbench
+changes are patches in eco/ that `make eco-sources` applies to a copy in
+build/eco/src. `make eco-layout` runs flow/eco/st_error.tcl on the released
+top's routed database: four gates beside the `st_error` register, in the room
+of three decap cells, with every other cell held in place and only the 12
+nets whose pins changed rerouted. The tile is not touched. Figures from the
+runs recorded in runs/eco_st_error.rst, on the layouts of commit 5677e22:
+
+| check | result | source |
+| --- | --- | --- |
+| sign-off of `mxu_eco`, same locked limits | SIGNOFF PASS, 31 checks, [frozen] holding | `make eco-signoff` |
+| frozen ports, pins, pin order, outline, clock tree, placement | 4 cells added, 0 removed, 0 resized, 0 moved, 12 nets rerouted | sign-off's frozen check |
+| setup at SS, hold at FF | +89.3 ps and +6.2 ps (released top +89.3 and +6.1) | sign-off |
+| ECO netlist against the patched RTL | equivalent; fails against the frozen RTL at `st_error` | `make eco-equivalence` |
+| new bench cases (`test=first_while_open`, 55 cases) | pass on the patched RTL, fail on the frozen RTL | `make eco-bench`, `make eco-bench-unpatched` |
+| coverage, mutants on the patched RTL | 100% lines and branches; 29 of 30 and 20 of 20; three hand-written mutants of the new term caught | sign-off, `make eco-mutants` |
+| every project check on the ECO layout | all pass: flat timing, skew, cells, M7, neighbours, scan shift, reset, S1, LEF, view matches, constraints, L2 trial | `make eco-checks` |
+
+Sign-off's own draw of mutants does not mutate the new term, so the
+hand-written mutants stand in for it.
+
 ## Status
 
 Closed: specification, interface manual, review table and integration notes;
@@ -81,6 +112,23 @@ own LEF and Liberty, checked against the routed top and the tile's views
 sign-off, the block's Liberty views checked at every port, the tile's TT view
 compared, an L2 routing trial over the abstract, and every bad-input run
 repeated on the release layouts (runs/handoff_checks.rst).
+
+Open for release 1.1:
+- No clean-checkout `make signoff` of the release 1.1 flow has been run, and
+  no `signoff run --release` of `mxu_eco`. `make signoff` now builds the ECO
+  after both released levels, signs off all three configurations and runs
+  every project check and the hand-off on the ECO's layout, but that
+  sequence has not run end to end in one call. Its parts ran by their own
+  targets on this machine.
+- The ECO's project checks took three calls of `make eco-checks`: the ECO's
+  sign-off was rerun while the first call read its outputs, and the three
+  steps that failed on missing files passed when run again. The layout did
+  not change between the calls.
+- Sign-off's DRC samples 186 of the top's 928 windows, so the ECO's cells may
+  lie outside the windows it checked; the router's own check of every wire is
+  clean.
+- The frozen check counts decap cells as fill, so the three removed decap
+  cells are listed only in the ECO's run record.
 
 Open and known limits:
 - One mutant of the top's draw survives, in the column maximum of tile
@@ -142,16 +190,23 @@ The test command is
 
 It runs the reference model cases, the unit benches, the four-state reset
 check, `signoff run --only lock,design,bench,coverage,mutants` on the top and
-`--only lock,design,bench,coverage` on the tile, the tile's flow through
+`--only lock,design,bench,coverage` on the tile, the same as the top's on the
+release 1.1 configuration with its patched sources, the new bench cases on the
+frozen RTL (which must fail) and the hand-written mutants of the new term, the
+tile's flow through
 placement with its equivalence check and floorplan rules, and
 `signoff run --early` on the placed tile and the synthesized top. It ends with
 a line `N passed, N failed`.
 
 `make signoff` runs scripts/full_signoff.sh: both levels to GDS with the
-tile's and the block's views, the sign-off command on the tile and then the
-top, the project's own checks (`measure`, `scan-shift`, `reset-x-final`,
-`m7-filled`, `check-block-lef`, `view-match`, `block-view-match`,
-`handoff-sdc-check`, `l2-trial`) and `make handoff`. Each step's
+tile's views, the release 1.1 ECO on the released top with its equivalence
+check, the sign-off command on the tile, the released top and the ECO, the
+project's own checks on the ECO's layout (`make eco-checks`: `block-views`,
+`measure`, `scan-shift`, `reset-x-final`, `m7-filled`, `check-block-lef`,
+`view-match`, `block-view-match`, `handoff-sdc-check`, `l2-trial`) and
+`make eco-handoff`, which fills `build/eco/handoff` for release 1.1. Release
+1.0.1 was signed off by the same script before the ECO steps were added
+(runs/release.rst), and `make handoff` still builds its hand-off. Each step's
 wall time and verdict lines go to `build/signoff-steps/summary.txt`, and the
 call fails if any step fails. `make handoff` fills `build/handoff` with both
 levels' GDS, LEF, Liberty at SS, TT and FF, netlists, sign-off's parasitics
@@ -162,7 +217,9 @@ checking run of each file and the release. Other targets: `synth-tile`, `tile-fi
 `bench-crosscheck`, `variant-2`, `reset-x`, `scan-shift`, `measure`,
 `measure-tests`, `m7-filled-tests`, `check-block-lef-tests`,
 `view-match-tests`, `block-view-match-tests`, `handoff-sdc-tests`,
-`l2-trial-tests`, `pictures`, `pictures-routed`.
+`l2-trial-tests`, `eco-sources`, `eco-bench`, `eco-bench-unpatched`,
+`eco-mutants`, `eco-synth`, `eco-layout`, `eco-equivalence`, `eco-timing`,
+`eco-signoff`, `eco-checks`, `eco-handoff`, `pictures`, `pictures-routed`.
 
 The project needs the installed tools listed in
 [tools/README.rst](tools/README.rst) (synthesis, place and route, the
