@@ -130,3 +130,36 @@ Not checked
 
 Sign-off's DRC ran on 186 of the die's 928 windows, drawn at random. The
 router's own check of every wire found no violation.
+
+Project checks on the ECO layout
+--------------------------------
+
+``make eco-checks`` runs every project check on the ECO's top with the
+released tile, into build/eco/checks. It needed three calls. The ECO's
+sign-off was run again while the first call read its outputs, and
+``m7-filled``, ``view-match`` and ``handoff-sdc-check`` failed there on missing
+files. The layout did not change, and the three passed when run again on the
+new outputs. ``measure`` and ``block-view-match`` ran on the outputs of the
+sign-off run before, of the same layout. The flat timing ran again for the
+hand-off on the new outputs and gave the same figures.
+
+======================= ===========================================================
+check                   result on the ECO layout
+======================= ===========================================================
+flat timing             setup +23.8 ps at SS; hold +12.2 ps at SS and +6.4 ps at FF;
+                        neighbour pairs +334.9, +12.2 and +15.2 ps
+skew                    53.5 ps at SS, 20.4 ps at FF
+cells                   strip 12,927 (released 12,923); SLVT 0.2%; hold cells 7.04%
+                        in the strip, 5.42% over the block
+M7, neighbours          0 shapes on reserved tracks; 0 of 4,648 nets fail
+scan shift, reset       six chains shift; no control output unknown after reset
+filled M7 tracks (S1)   setup +17.5 ps at SS; hold +13.8 ps at SS (released +13.4),
+                        +4.3 ps at FF
+block LEF, L2 trial     every rule holds; 1,631 of 1,631 nets on their tracks
+view matches            tile views as released; block views +7.9 to -9.7 ps
+constraints             32 worst slacks within 0.72 ps of the ECO's sign-off
+======================= ===========================================================
+
+``make eco-handoff`` then wrote release 1.1's hand-off to build/eco/handoff,
+with its manifest naming the ECO's sign-off report and ``eco-layout`` as the
+top's target. The block-view-match verdict in it is the one of the first call.
