@@ -6,18 +6,20 @@ Mortar-MXU is delivered as one hardened block, ``mxu``, built on ASAP7 for
 instances of the hardened tile ``mxu_tile`` in a 4x4 array and a control strip
 of standard cells along its west edge, which carries every port. The core
 places the block with its west edge facing the vector unit and reads the
-hand-off in ``build/handoff`` as given. The ports' function is specified in
-the interface manual (Mortar-MXU interface).
+hand-off of its release as given. The ports' function is specified in the
+interface manual (Mortar-MXU interface).
 
-Release 1.1 changes one behaviour of the block: an operand marked first that
-is accepted while a product is open also sets ``st_error`` (Mortar-MXU
-interface, section Status). It is an ECO of four gates in the strip on the
-release 1.0.1 layout. Ports, pins, outline, clock tree and the placement of
-every other cell are unchanged, and ``make eco-handoff`` writes its hand-off to
-``build/eco/handoff`` with the same files as below. The figures in these notes
-are those of release 1.0.1. The ECO's checks gave the same figures, except
-4 cells more in the strip, hold at FF of +6.2 ps at sign-off and +13.8 ps of
-hold at SS with the reserved tracks filled. Release 1.1 is not yet released.
+The current release is 1.1. It changes one behaviour of release 1.0.1: an
+operand marked first that is accepted while a product is open also sets
+``st_error`` (Mortar-MXU interface, section Status). It is an ECO of four
+gates in the strip on the release 1.0.1 layout. Ports, pins, outline, clock
+tree, the tile and the placement of every other cell are unchanged.
+``make eco-handoff`` writes its hand-off to ``build/eco/handoff``, with the
+same files as release 1.0.1's in ``build/handoff``, which ``make handoff``
+still builds. The figures in these notes are those of release 1.0.1. The
+release 1.1 run gave the same figures on the ECO's layout, except 4 cells
+more in the strip, hold at FF of +6.2 ps at sign-off and +13.8 ps of hold at
+SS with the reserved tracks filled.
 
 Block
 -----
@@ -85,7 +87,10 @@ writes ``MANIFEST.txt``, which lists each file with its size, the make target
 that built it and the verdict line of every run that checked it, together with
 the commit and whether the tree was clean. A check that fails does not stop
 the hand-off. Its verdict stands in the manifest, and ``make signoff`` fails
-on it.
+on it. ``make eco-handoff`` does the same for release 1.1 into
+``build/eco/handoff``, where the block's layout, netlist, parasitics and views
+come from the ECO's layout (make target ``eco-layout``) and are checked by the
+ECO's sign-off and ``make eco-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +594,10 @@ depend on the budgets, and the comparison above times the views themselves.
 Known limits and open items
 ---------------------------
 
-Both levels give SIGNOFF PASS, and every project check passes on the
-layouts that were signed off. The release record in the project's runs
-gives the verdict lines of the release build.
+The tile, the released top and the release 1.1 ECO give SIGNOFF PASS, also
+under the release bars, and every project check passes on the layouts that
+are handed over. The release record in the project's runs gives the verdict
+lines of each release build.
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +630,9 @@ gives the verdict lines of the release build.
        beyond review case S1.
    * - DRC
      - The deck ran on a sample of windows, 186 of 928 at the top and 36 of
-       49 in the tile. Markers in the rules that stock blocks also break are
-       not judged.
+       49 in the tile. In release 1.1 the windows drawn include every ECO
+       cell and rerouted wire. Markers in the rules that stock blocks also
+       break are not judged.
    * - LVS
      - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
        cells' pins and to the tiles' pins, and no device was extracted.

@@ -153,3 +153,14 @@ markers that stock blocks also show.
      - 0
      - 2,419.6
      - eco_st_error.rst
+   * - release 1.1, clean checkout, ``make signoff`` and ``--release``
+     - cbbe4d0
+     - tile, top, top (ECO)
+     - GDS, SIGNOFF PASS at all three, release bars pass
+     - +23.8 tile, +89.3 top and ECO
+     - 0
+     - +6.4 tile, +6.1 top, +6.2 ECO
+     - 0
+     - 0
+     - 2,456.5 (tile), 2,419.1 (top), 2,419.6 (ECO)
+     - release.rst

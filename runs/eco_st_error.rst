@@ -129,7 +129,12 @@ Not checked
 -----------
 
 Sign-off's DRC ran on 186 of the die's 928 windows, drawn at random. The
-router's own check of every wire found no violation.
+router's own check of every wire found no violation. In release 1.1's run
+the draw was the same as here, and the window clips in the check's folder
+show that one window (x 0 to 11.7 um, y 156.9 to 167.9 um) holds the four
+ECO cells (x 8.1 to 9.4 um, y 158.5 to 160.2 um) and the wires of all 12
+rerouted nets (x 1.3 to 9.7 um, y 158.6 to 166.2 um, read from the ECO's
+database). Its deck reported no judged marker there.
 
 Project checks on the ECO layout
 --------------------------------
@@ -159,6 +164,10 @@ block LEF, L2 trial     every rule holds; 1,631 of 1,631 nets on their tracks
 view matches            tile views as released; block views +7.9 to -9.7 ps
 constraints             32 worst slacks within 0.72 ps of the ECO's sign-off
 ======================= ===========================================================
+
+In release 1.1's clean-checkout run (runs/release.rst) ``make signoff`` ran
+``make eco-checks`` once, after the ECO's sign-off had ended, and every step
+passed in one call with the figures of the table above.
 
 ``make eco-handoff`` then wrote release 1.1's hand-off to build/eco/handoff,
 with its manifest naming the ECO's sign-off report and ``eco-layout`` as the

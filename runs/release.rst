@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit cbbe4d0. It is release 1.0.1 with one change of
+function, made as an ECO on the released top's routed database: an operand
+marked first that is accepted while a product is open also sets ``st_error``
+(runs/eco_st_error.rst). The tile, its views and the outline are those of
+release 1.0.1. A clean clone of cbbe4d0, with an empty build folder and the
+locked limits beside it, ran ``make signoff`` once at 8 threads. It rebuilt
+the tile and the released top to GDS, applied the ECO to that top, proved the
+ECO netlist equal to the patched RTL, signed off the tile, the released top
+and the ECO, ran every project check on the ECO's layout and wrote the
+hand-off. ``signoff run --release`` then ran on all three configurations,
+each with a folder of its own, the top's beside the tile's and the ECO's
+after the tile's. Every step passed::
+
+    commit cbbe4d0df8de60b1794dd7e9bf39d73fdfb4f5ec, 8 threads, started 2026-12-24 16:50 UTC
+    PASS  tile-layout  76 s
+    PASS  top-layout  68 s
+    PASS  eco-layout  14 s
+    PASS  eco-equivalence  5 s
+    PASS  signoff-mxu_tile  451 s
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  signoff-mxu  1481 s
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  signoff-mxu_eco  1527 s
+    SIGNOFF PASS mxu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  eco-checks  3948 s
+    PASS  eco-handoff  0 s
+    ended 2026-12-24 18:56 UTC
+    every step passed
+
+      PASS  block-views            7 s
+      PASS  measure              692 s
+      PASS  scan-shift             4 s
+      PASS  reset-x-final          1 s
+      PASS  m7-filled           1462 s
+      PASS  check-block-lef        1 s
+      PASS  view-match           652 s
+      PASS  block-view-match     870 s
+      PASS  handoff-sdc-check    258 s
+      PASS  l2-trial               1 s
+
+The release runs, after ``make signoff`` had ended, with the tile's and the
+top's side by side at 8 threads each::
+
+    signoff run signoff/mxu_tile.toml --release   (556 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (1,718 s)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/mxu_eco.toml --release    (1,588 s)
+    SIGNOFF PASS mxu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's and the released top's verdicts and figures are those of release
+1.0.1. The ECO's frozen check counted 4 cells added, 0 removed, 0 resized,
+0 moved and 12 nets rerouted, with ports, pins, pin order, outline, clock tree
+and placement unchanged. Its sign-off gave setup +89.3 ps at SS and hold
++6.2 ps at FF (released top +89.3 and +6.1), IR drop 0.97% and 0 judged DRC
+markers. The project checks on the ECO layout gave the figures of the
+development run in runs/eco_st_error.rst, this time in one call. Sign-off's
+DRC drew the same 186 of the die's 928 windows as in the development run, and
+one of them (x 0 to 11.7 um, y 156.9 to 167.9 um) holds every ECO cell and
+every rerouted wire, read from the window clips in the check's folder. The
+hand-off manifest in build/eco/handoff names release 1.1, commit cbbe4d0 with
+a clean tree, ``eco-layout`` as the top's target, the ECO's sign-off report
+and a passing check for every file. Its line for the block reads "sign-off of
+mxu" with the path of the ECO's report, since the block that it hands over
+is the ECO's. The record check of each release run passed (16 of 16 items),
+so the rows of runs/signoff.csv hold for this release.
+
 Release 1.0.1
 -------------
 

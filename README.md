@@ -8,18 +8,13 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-Release 1.0.1 is commit 5d59b97, signed off at both levels. It has the
-layouts of release 1.0 (eccbf1f) and adds hand-off constraints that source
-nothing, checks of the block's Liberty views and of the tile's TT view, and an
-L2 routing trial over the block's abstract. Its figures are in the table below
-and its record in runs/release.rst.
-
-Release 1.1 is in progress and not released. It changes one behaviour: an
-operand marked first that is accepted while a product is open also sets
-`st_error` (interface manual, section Status). It is made as an ECO on the
-released top's routed database, and its own sign-off configuration gives
-SIGNOFF PASS on this machine; the clean-checkout run that would release it has
-not been made (see Status).
+Release 1.1 is commit cbbe4d0, signed off at every level. It changes one
+behaviour of release 1.0.1: an operand marked first that is accepted while a
+product is open also sets `st_error` (interface manual, section Status). The
+change is an ECO of four gates on release 1.0.1's routed top, and the tile and
+its views are release 1.0.1's. Its figures are in the table below and its
+record in runs/release.rst. Release 1.0.1 (commit 5d59b97) stays buildable:
+`make top-final` rebuilds its top and `make handoff` its hand-off.
 
 ![routed top](runs/mxu_routed.png)
 
@@ -29,21 +24,26 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-Release 1.0.1 is commit 5d59b97, and it is signed off. One `make signoff`
+Release 1.1 is commit cbbe4d0, and it is signed off. One `make signoff`
 from a clean checkout of it, with an empty build folder and the locked limits
-beside it, rebuilt both levels to GDS, gave SIGNOFF PASS on `mxu_tile` and on
-`mxu`, and passed every project check; `signoff run --release` then passed at
-both levels (runs/release.rst). The figures below come from that run. They
-equal those of release 1.0 (eccbf1f), whose layouts are the same.
+beside it, rebuilt the tile and the released top to GDS, applied the ECO, gave
+SIGNOFF PASS on `mxu_tile`, on the released top `mxu` and on the ECO
+`mxu_eco`, and passed every project check on the ECO's layout;
+`signoff run --release` then passed on all three (runs/release.rst). The
+figures below come from that run. Those of the block are the ECO's layout,
+which is the one handed over, and the project checks ran on it through
+`make eco-checks`. They equal release 1.0.1's except where the table names
+the released top's figure.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | sign-off |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | sign-off |
+| sign-off, released top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | sign-off |
+| sign-off, release 1.1 ECO | SIGNOFF PASS | PASS, 31 checks, [frozen] holding: 4 cells added, 0 removed, 0 resized, 0 moved, 12 nets rerouted; release bars pass | sign-off |
 | clock mx_clk, tile | 1.111 ns at SS | setup +23.8 ps at SS, hold +6.4 ps at FF | sign-off |
-| clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.1 ps at FF | sign-off |
+| clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.2 ps at FF (released top +6.1 ps) | sign-off |
 | flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +334.9 ps at SS, hold +12.2 ps at SS and +15.2 ps at FF; every path: setup +23.8 ps, hold +12.2 ps at SS and +6.4 ps at FF | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF | `make m7-filled` |
+| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.8 ps at SS (released top +13.4 ps) and +4.3 ps at FF | `make m7-filled` |
 | tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic (SS, TT and FF); up to 32.8 ps pessimistic on the scan turn (allowed 40 ps) | `make view-match` |
 | block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +7.9 to -9.7 ps at SS, +5.3 to -6.2 at TT, +4.1 to -4.5 at FF, both modes | `make block-view-match` |
 | hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 within 0.72 ps (both levels, both modes, SS and FF) | `make handoff-sdc-check` |
@@ -79,18 +79,22 @@ changes are patches in eco/ that `make eco-sources` applies to a copy in
 build/eco/src. `make eco-layout` runs flow/eco/st_error.tcl on the released
 top's routed database: four gates beside the `st_error` register, in the room
 of three decap cells, with every other cell held in place and only the 12
-nets whose pins changed rerouted. The tile is not touched. Figures from the
-runs recorded in runs/eco_st_error.rst, on the layouts of commit 5677e22:
+nets whose pins changed rerouted. The tile is not touched. Figures are from
+release 1.1's run at commit cbbe4d0 (runs/release.rst), except the bench on
+the frozen RTL and the hand-written mutants, which `make check` runs in CI.
+The development runs and what failed on the way are recorded in
+runs/eco_st_error.rst:
 
 | check | result | source |
 | --- | --- | --- |
-| sign-off of `mxu_eco`, same locked limits | SIGNOFF PASS, 31 checks, [frozen] holding | `make eco-signoff` |
+| sign-off of `mxu_eco`, same locked limits | SIGNOFF PASS, 31 checks, [frozen] holding; release bars pass | `make signoff`, `signoff run --release` |
 | frozen ports, pins, pin order, outline, clock tree, placement | 4 cells added, 0 removed, 0 resized, 0 moved, 12 nets rerouted | sign-off's frozen check |
 | setup at SS, hold at FF | +89.3 ps and +6.2 ps (released top +89.3 and +6.1) | sign-off |
 | ECO netlist against the patched RTL | equivalent; fails against the frozen RTL at `st_error` | `make eco-equivalence` |
 | new bench cases (`test=first_while_open`, 55 cases) | pass on the patched RTL, fail on the frozen RTL | `make eco-bench`, `make eco-bench-unpatched` |
 | coverage, mutants on the patched RTL | 100% lines and branches; 29 of 30 and 20 of 20; three hand-written mutants of the new term caught | sign-off, `make eco-mutants` |
-| every project check on the ECO layout | all pass: flat timing, skew, cells, M7, neighbours, scan shift, reset, S1, LEF, view matches, constraints, L2 trial | `make eco-checks` |
+| every project check on the ECO layout | all pass: flat timing, skew, cells, M7, neighbours, scan shift, reset, S1, LEF, view matches, constraints, L2 trial | `make eco-checks`, in one call |
+| sign-off DRC over the ECO | 0 judged markers; one of the 186 windows drawn (x 0 to 11.7 um, y 156.9 to 167.9 um) holds every ECO cell and rerouted wire | sign-off, window clips in its drc folder |
 
 Sign-off's own draw of mutants does not mutate the new term, so the
 hand-written mutants stand in for it.
@@ -111,26 +115,20 @@ own LEF and Liberty, checked against the routed top and the tile's views
 (runs/handoff_views.rst); hand-off constraints that source nothing and match
 sign-off, the block's Liberty views checked at every port, the tile's TT view
 compared, an L2 routing trial over the abstract, and every bad-input run
-repeated on the release layouts (runs/handoff_checks.rst).
-
-Open for release 1.1:
-- No clean-checkout `make signoff` of the release 1.1 flow has been run, and
-  no `signoff run --release` of `mxu_eco`. `make signoff` now builds the ECO
-  after both released levels, signs off all three configurations and runs
-  every project check and the hand-off on the ECO's layout, but that
-  sequence has not run end to end in one call. Its parts ran by their own
-  targets on this machine.
-- The ECO's project checks took three calls of `make eco-checks`: the ECO's
-  sign-off was rerun while the first call read its outputs, and the three
-  steps that failed on missing files passed when run again. The layout did
-  not change between the calls.
-- Sign-off's DRC samples 186 of the top's 928 windows, so the ECO's cells may
-  lie outside the windows it checked; the router's own check of every wire is
-  clean.
-- The frozen check counts decap cells as fill, so the three removed decap
-  cells are listed only in the ECO's run record.
+repeated on the release layouts (runs/handoff_checks.rst); release 1.1, the
+`st_error` change as an ECO on the released top, with its own sign-off
+configuration and [frozen] table, its bench cases and mutants, every project
+check on its layout and its hand-off, signed off by one `make signoff` from a
+clean checkout and `signoff run --release` on the tile, the released top and
+the ECO (runs/release.rst).
 
 Open and known limits:
+- Sign-off's DRC of the top runs on 186 of the die's 928 windows of 10 um, at
+  a release too. In release 1.1's run the drawn windows include every ECO
+  cell and rerouted wire; the other windows are covered only by the router's
+  own check of every wire, which is clean.
+- The frozen check counts decap cells as fill, so the three decap cells that
+  the ECO took out are listed only in its run record.
 - One mutant of the top's draw survives, in the column maximum of tile
   (0, 3): `fp32_key(x) >= fp32_key(y)` stuck at 0, which returns y for x. In
   a north-row tile the compare sees `column_in_q` and `pair_max_q`. The
@@ -204,8 +202,9 @@ check, the sign-off command on the tile, the released top and the ECO, the
 project's own checks on the ECO's layout (`make eco-checks`: `block-views`,
 `measure`, `scan-shift`, `reset-x-final`, `m7-filled`, `check-block-lef`,
 `view-match`, `block-view-match`, `handoff-sdc-check`, `l2-trial`) and
-`make eco-handoff`, which fills `build/eco/handoff` for release 1.1. Release
-1.0.1 was signed off by the same script before the ECO steps were added
+`make eco-handoff`, which fills `build/eco/handoff` for release 1.1. From a
+clean checkout at 8 threads it took 2 h 6 min for release 1.1. Release 1.0.1
+was signed off by the same script before the ECO steps were added
 (runs/release.rst), and `make handoff` still builds its hand-off. Each step's
 wall time and verdict lines go to `build/signoff-steps/summary.txt`, and the
 call fails if any step fails. `make handoff` fills `build/handoff` with both
