@@ -494,8 +494,8 @@ the block's Liberty views. ``make view-match`` checks them against the
 tile's netlist and sign-off's tile parasitics at SS, TT and FF. It times the
 top twice at each corner, once with the tiles as their Liberty views and once
 flat, and compares the worst slack of every neighbour pair (tile to tile,
-strip to tile, tile to strip and the scan turns), setup at SS and hold at
-every corner.
+strip to tile, tile to strip and the scan turns), setup and hold at every
+corner.
 
 The core may take the tile views to read at most 10 ps optimistic (Liberty
 slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
@@ -518,6 +518,16 @@ The delivered views give these differences, Liberty slack less flat slack:
      - -5.2 to +3.8 ps
      - -32.8 ps
      - pass
+   * - setup at TT
+     - -7.3 to -5.2 ps
+     - -3.9 to +3.3 ps
+     - -23.8 ps
+     - pass
+   * - setup at FF
+     - -5.3 to -3.5 ps
+     - -3.0 to +2.6 ps
+     - -18.7 ps
+     - pass
    * - hold at SS
      - +1.3 to +3.5 ps
      - -3.8 to +6.8 ps
@@ -531,8 +541,9 @@ The delivered views give these differences, Liberty slack less flat slack:
 
 The views read at most 6.8 ps optimistic. For setup at SS they read the scan
 turns 32.8 ps pessimistic, which gives the core less slack than the layout
-has, never more. The TT view is compared for hold, and reads from
--18.8 ps (the scan turn) to +5.2 ps.
+has, never more. The TT view reads from -18.8 ps (the scan turn) to +5.2 ps
+for hold. Setup at TT and FF was first compared after release 1.1, on the
+same views and the ECO's layout (runs/handoff_checks.rst).
 
 Block views
 -----------
@@ -618,7 +629,7 @@ lines of each release build.
        from the two extractions.
    * - tile Liberty views
      - The views read up to 32.8 ps pessimistic on the four scan turns, within
-       the 40 ps allowed. The TT view is compared for hold only.
+       the 40 ps allowed.
    * - constraints
      - The hand-off files name their reference flip-flop and source nothing.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without

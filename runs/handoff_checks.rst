@@ -93,7 +93,22 @@ neighbour pairs, in 8 min 55 s for all three corners::
 
     PASS hold at TT: the view reads from -18.8 ps (turn u_tile_0_3 to u_tile_0_3, +193.8 ps against +212.6 ps) to +5.2 ps (tile_to_strip u_tile_3_0 to strip, +26.8 ps against +21.6 ps), margins +10 and -40 ps
 
-The SS and FF lines are unchanged. Setup is compared at SS only.
+The SS and FF lines are unchanged. Setup was then compared at SS only.
+
+Tile views, setup at TT and FF
+------------------------------
+
+After release 1.1, ``make view-match`` times setup as well as hold at every
+corner. It ran on the development build of the ECO's layout, whose sign-off
+figures equal release 1.1's, through ``make eco-checks`` with only the
+view-match step and a folder of its own, in 11 min 24 s::
+
+    PASS setup at TT: the view reads from -23.8 ps (turn u_tile_0_3 to u_tile_0_3, +762.5 ps against +786.3 ps) to +3.3 ps (strip_to_tile strip to u_tile_3_0, +717.8 ps against +714.5 ps), margins +10 and -40 ps
+    PASS setup at FF: the view reads from -18.7 ps (turn u_tile_0_3 to u_tile_0_3, +839.7 ps against +858.4 ps) to +2.6 ps (strip_to_tile strip to u_tile_3_0, +813.0 ps against +810.4 ps), margins +10 and -40 ps
+
+The other four lines equal release 1.1's. As at SS, the views read
+pessimistic between tiles (-7.3 to -5.2 ps at TT, -5.3 to -3.5 ps at FF) and
+most on the scan turns. Release 1.1's own run compared setup at SS only.
 
 Bad inputs on the current layouts
 ---------------------------------

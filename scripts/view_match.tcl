@@ -11,7 +11,7 @@ if { ![llength $strip_clock_pins] } {
 }
 
 # worst path of every pair: one line a pair and side, slack in ps with start and end
-set sides [expr { $corner eq "SS" ? {max min} : {min} }]
+set sides {max min}
 set lines {}
 foreach pair $pairs {
   lassign $pair kind driver receiver

@@ -44,7 +44,7 @@ the released top's figure.
 | clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.2 ps at FF (released top +6.1 ps) | sign-off |
 | flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +334.9 ps at SS, hold +12.2 ps at SS and +15.2 ps at FF; every path: setup +23.8 ps, hold +12.2 ps at SS and +6.4 ps at FF | `make measure-flat-timing` |
 | flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.8 ps at SS (released top +13.4 ps) and +4.3 ps at FF | `make m7-filled` |
-| tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic (SS, TT and FF); up to 32.8 ps pessimistic on the scan turn (allowed 40 ps) | `make view-match` |
+| tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic (SS, TT and FF); up to 32.8 ps pessimistic on the scan turn (allowed 40 ps); setup at TT and FF, compared since release 1.1 on the development build, at most +3.3 ps optimistic | `make view-match` |
 | block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +7.9 to -9.7 ps at SS, +5.3 to -6.2 at TT, +4.1 to -4.5 at FF, both modes | `make block-view-match` |
 | hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 within 0.72 ps (both levels, both modes, SS and FF) | `make handoff-sdc-check` |
 | block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | `make check-block-lef` |
@@ -174,8 +174,7 @@ Open and known limits:
   Liberty arcs do not depend on that (runs/handoff_checks.rst).
 - The L2 routing trial runs the router's global step without capacity
   limits, since every M7 column over the block is full, and routes no chip
-  net beside the reserved tracks. The tile view match compares setup at SS
-  only.
+  net beside the reserved tracks.
 - Timing of shift mode in plain OpenSTA needs copies of the kit's sequential
   libraries without the clock gates' arc condition, which the checks make in
   the build folder.
