@@ -49,7 +49,8 @@
       "+test=reset +seed=2",
       "+test=special +seed=1",
       "+test=packets +seed=1",
-      "+test=packets +seed=2"
+      "+test=packets +seed=2",
+      "+test=first_while_open"
     ]
   },
   "spec": "doc/specification.rst",
