@@ -24,7 +24,8 @@ BENCH_RUNS := \
   test=reset,seed=2 \
   test=special,seed=1 \
   test=packets,seed=1 \
-  test=packets,seed=2
+  test=packets,seed=2 \
+  test=first_while_open
 BENCH_PERIOD_NS ?= 1.111
 
 comma := ,
