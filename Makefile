@@ -39,11 +39,8 @@ include tools/flow.mk
 -include mk/m7_filled.mk
 -include mk/handoff_sdc.mk
 -include mk/l2_trial.mk
+-include mk/mutants.mk
 -include tools/scan.mk
--include tools/eco.mk
--include mk/eco_sources.mk
--include mk/eco_layout.mk
--include mk/eco_checks.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \

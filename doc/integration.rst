@@ -9,17 +9,16 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.1. It changes one behaviour of release 1.0.1: an
-operand marked first that is accepted while a product is open also sets
-``st_error`` (Mortar-MXU interface, section Status). It is an ECO of four
-gates in the strip on the release 1.0.1 layout. Ports, pins, outline, clock
-tree, the tile and the placement of every other cell are unchanged.
-``make eco-handoff`` writes its hand-off to ``build/eco/handoff``, with the
-same files as release 1.0.1's in ``build/handoff``, which ``make handoff``
-still builds. The figures in these notes are those of release 1.0.1. The
-release 1.1 run gave the same figures on the ECO's layout, except 4 cells
-more in the strip, hold at FF of +6.2 ps at sign-off and +13.8 ps of hold at
-SS with the reserved tracks filled.
+The current release is 1.1 (commit cbbe4d0). It changes one behaviour of
+release 1.0.1: an operand marked first that is accepted while a product is
+open also sets ``st_error`` (Mortar-MXU interface, section Status). It is an
+ECO of four gates in the strip on the release 1.0.1 layout. Ports, pins,
+outline, clock tree, the tile and the placement of every other cell are
+unchanged. Its hand-off is built from its own commit by ``make signoff``
+there, which writes it to ``build/eco/handoff``. The figures in these notes
+are those of release 1.0.1. The release 1.1 run gave the same figures on the
+ECO's layout, except 4 cells more in the strip, hold at FF of +6.2 ps at
+sign-off and +13.8 ps of hold at SS with the reserved tracks filled.
 
 Block
 -----
@@ -87,10 +86,7 @@ writes ``MANIFEST.txt``, which lists each file with its size, the make target
 that built it and the verdict line of every run that checked it, together with
 the commit and whether the tree was clean. A check that fails does not stop
 the hand-off. Its verdict stands in the manifest, and ``make signoff`` fails
-on it. ``make eco-handoff`` does the same for release 1.1 into
-``build/eco/handoff``, where the block's layout, netlist, parasitics and views
-come from the ECO's layout (make target ``eco-layout``) and are checked by the
-ECO's sign-off and ``make eco-checks``.
+on it.
 
 .. list-table::
    :header-rows: 1

@@ -122,15 +122,18 @@ taken, unless a later product is then open or draining.
 st_error rises after the edge at which a beat in error is taken, and stays
 high until reset. If that beat is taken at edge A, st_error is low after edge
 A - 1 (unless an earlier beat in error set it) and high after edge A. The
-beats in error depend on the release:
+beats in error are:
 
-================================================ ============ ========
-beat                                             1.0, 1.0.1   1.1
-================================================ ============ ========
-reserved type (110, 111)                         error        error
-operand marked first (001, 011) while open       no error     error
-operand marked first after a last operand        no error     no error
-================================================ ============ ========
+================================================ ========
+beat                                             st_error
+================================================ ========
+reserved type (110, 111)                         set
+operand marked first (001, 011) while open       set
+operand marked first after a last operand        not set
+================================================ ========
+
+Releases 1.0 and 1.0.1 did not set st_error for an operand marked first while
+a product is open. Release 1.1 added it.
 
 A product is open at the ports from the edge at which its first operand is
 taken until the edge at which an operand marked last is taken, and a reset
@@ -151,11 +154,11 @@ mode packet between a product's first and last      applies to that product if a
 mode packet while a drain is in flight              the drain in flight keeps its selection
 seed packet in the middle of a product              operands accepted after it use the new sequence
 operand marked first while a product is open        closes nothing, restarts the banks at +0 (the old
-                                                    product is dropped without a drain), and from
-                                                    release 1.1 sets st_error
+                                                    product is dropped without a drain), and sets
+                                                    st_error
 first and last operand while a product is open      the old product is dropped without a drain, the
                                                     new one drains as a product of one operand, and
-                                                    from release 1.1 st_error is set
+                                                    st_error is set
 operand marked first after a last, the product      opens the next product, the drain of the closed
 merging or draining                                 one is unchanged, st_error is not set
 operand not marked first after reset                adds into banks of unknown content

@@ -119,11 +119,11 @@ unknown content, and the drain of such a product returns unknown data.
 
 An operand marked first that is accepted while a product is open (its first
 operand accepted and its last not yet) restarts the banks at +0 and starts a
-new product. The open product is dropped and returns no drain beat. In
-releases 1.0 and 1.0.1 nothing at the ports shows the drop. From release 1.1
-the strip's status register also sets ``st_error`` at the edge that accepts
-such a beat, as it does for a reserved beat, so ``st_error`` is high after
-that edge and stays high until reset. An operand marked first that is accepted
+new product. The open product is dropped and returns no drain beat, and the
+strip's status register sets ``st_error`` at the edge that accepts such a
+beat, as it does for a reserved beat, so ``st_error`` is high after that edge
+and stays high until reset. Releases 1.0 and 1.0.1 did not set ``st_error``
+here; release 1.1 added it. An operand marked first that is accepted
 after a last operand, while that product merges or drains or once it has
 drained, sets nothing. What the ports show is given in the interface manual
 (Mortar-MXU interface, sections Status and Requests that meet).
@@ -575,11 +575,8 @@ The RTL is frozen at commit 3d1be0d, after both levels were routed and
 signed off on it. The die outline at freeze is 313.092 x 285.39 um
 (89,353 um2), with the tile at 63.45 x 63.45 um on a 69.12 um pitch. A later
 change to the RTL needs a reason from a report, a review finding or a failing
-test, and is made as an ECO on the frozen design's database.
-
-Release 1.1 is such an ECO, in which a first operand while a product is open
-sets ``st_error`` (section Banks and merge). The frozen RTL, model and
-testbench stay as they are, so the release 1.0 database still rebuilds from
-them. The changes to the strip and the testbench are kept as patches that the
-build applies to a copy of the frozen sources, and the copy has a sign-off
-configuration of its own with the same limits.
+test. Release 1.1 was such a change, made as an ECO on the release 1.0.1
+database, in which a first operand while a product is open sets ``st_error``
+(section Banks and merge). From release 1.2 it is part of the RTL and the
+testbench, and every level is built from them. Release 1.1's database is
+rebuilt from its own commit, cbbe4d0.

@@ -38,10 +38,7 @@ step unit-benches make units
 step reset-x make reset-x
 signoff_step function-mxu signoff/mxu.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step function-mxu_tile signoff/mxu_tile.toml --only lock,design,bench,coverage -j 8
-step eco-sources make eco-sources
-signoff_step function-mxu_eco signoff/mxu_eco.toml --only lock,design,bench,coverage,mutants -j 8
-step eco-new-tests-on-frozen-rtl make eco-bench-unpatched
-step eco-mutants make eco-mutants
+step st-error-mutants make st-error-mutants
 step tile-place make tile-place
 step tile-equivalence make tile-equivalence
 step floorplan-rules-tile make check-floorplan-tile

@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: every level to GDS with its views, the release 1.1 ECO, the sign-off command at each
-# level, the project's own checks on the handed-over layouts, then the hand-off. A step that fails is reported and the rest still run,
+# make signoff: every level to GDS with its views, the sign-off command at each level, the
+# project's own checks, then the hand-off. A step that fails is reported and the rest still run,
 # so that one call shows every miss; the exit status is 1 if any step failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -31,33 +31,28 @@ step() {
 
 note "commit $(git rev-parse HEAD)$(git diff --quiet HEAD && echo '' || echo ' with local changes'), $jobs threads, started $(date -u '+%Y-%m-%d %H:%M UTC')"
 
-# layouts of release 1.0.1, then the release 1.1 ECO on the released top
+# layouts
 step tile-layout make --no-print-directory tile-final tile-views NUM_CORES="$jobs"
-step top-layout make --no-print-directory top-final NUM_CORES="$jobs"
-step eco-layout make --no-print-directory eco-sources eco-synth eco-layout NUM_CORES="$jobs"
-step eco-equivalence make --no-print-directory eco-equivalence NUM_CORES="$jobs"
+step top-layout make --no-print-directory top-final block-views NUM_CORES="$jobs"
 
-# the sign-off command, tile first, since the top's and the ECO's runs read the tile's
-signoff_level() {
-  local level=$1
-  shift
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs" "$@"
+# the sign-off command, tile first, since the top's run reads the tile's
+for level in mxu_tile mxu; do
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs"
   grep -E '^(FAIL|OPEN|ERROR) |^SIGNOFF|^figures' "$log/signoff-$level.log" | tee -a "$summary"
   # an open or partial verdict exits 0 but is no sign-off
   if ! grep -q "^SIGNOFF PASS $level:" "$log/signoff-$level.log"; then
     failed+=("signoff-$level-verdict")
     note "FAIL  signoff-$level: the verdict is not SIGNOFF PASS"
   fi
-}
-signoff_level mxu_tile
-signoff_level mxu
-signoff_level mxu_eco --out build/eco/check/signoff
+done
 
-# the project's own checks on the layouts that are handed over, the ECO's top with the released tile,
-# then the hand-off of release 1.1
-step eco-checks make --no-print-directory eco-checks
-grep -E '^(PASS|FAIL) ' build/eco/checks/summary.txt | sed 's/^/      /' >> "$summary"
-step eco-handoff make --no-print-directory eco-handoff
+# the project's own checks on the final layouts
+for target in measure scan-shift reset-x-final m7-filled check-block-lef view-match block-view-match handoff-sdc-check l2-trial; do
+  step "$target" make --no-print-directory "$target"
+  grep -E '^(PASS|FAIL) ' "$log/$target.log" | sed 's/^/      /' >> "$summary"
+done
+
+step handoff make --no-print-directory handoff
 
 note "ended $(date -u '+%Y-%m-%d %H:%M UTC')"
 if [ ${#failed[@]} -ne 0 ]; then

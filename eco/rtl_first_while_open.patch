@@ -1,27 +1,0 @@
---- a/rtl/mxu_strip.sv
-+++ b/rtl/mxu_strip.sv
-@@ -242,6 +242,7 @@
-   logic       accept_last;
-   logic       accept_mode;
-   logic       accept_reserved;
-+  logic       accept_restart;
-   logic       port_mode_clk;
-   logic [2:0] port_mode_q;
-   logic       open_q;
-@@ -254,6 +255,7 @@
-   assign accept_last = accept_operand & op_type[1];
-   assign accept_mode = accept & (op_type == OP_MODE);
-   assign accept_reserved = accept & op_type[2] & op_type[1];
-+  assign accept_restart = accept_first & open_q;
- 
-   mxu_clock_gate u_port_mode_gate (
-     .clk      (mx_clk),
-@@ -283,7 +285,7 @@
-       open_q <= open_next;
-       owed_q <= owed_next;
-       st_busy <= open_next | (owed_next != 2'd0);
--      st_error <= st_error | accept_reserved;
-+      st_error <= st_error | accept_reserved | accept_restart;
-     end
-   end
- 

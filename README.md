@@ -8,13 +8,20 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-Release 1.1 is commit cbbe4d0, signed off at every level. It changes one
+Release 1.1 is commit cbbe4d0, signed off at every level. It changed one
 behaviour of release 1.0.1: an operand marked first that is accepted while a
-product is open also sets `st_error` (interface manual, section Status). The
-change is an ECO of four gates on release 1.0.1's routed top, and the tile and
-its views are release 1.0.1's. Its figures are in the table below and its
-record in runs/release.rst. Release 1.0.1 (commit 5d59b97) stays buildable:
-`make top-final` rebuilds its top and `make handoff` its hand-off.
+product is open also sets `st_error` (interface manual, section Status). It
+was made as an ECO of four gates on release 1.0.1's routed top, and its
+figures are in the table below and its record in runs/release.rst. That
+change is now part of the RTL and the testbench, the ECO's scripts have left
+the tree, and `make signoff` builds every level from the sources. Release
+1.1's database is rebuilt from its own commit, cbbe4d0, and release 1.0.1's
+from 5d59b97.
+
+The work after release 1.1 takes power out at the same clock, outline and
+function. The locked limits now hold power goals of at most 5.85 mW for the
+tile and 99.0 mW for the block, against release 1.1's 6.419 mW and
+108.78 mW. These goals are not met yet and stand in signoff/pending.
 
 ![routed top](runs/mxu_routed.png)
 
@@ -24,16 +31,15 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-Release 1.1 is commit cbbe4d0, and it is signed off. One `make signoff`
+The figures below are release 1.1's (commit cbbe4d0). One `make signoff`
 from a clean checkout of it, with an empty build folder and the locked limits
-beside it, rebuilt the tile and the released top to GDS, applied the ECO, gave
-SIGNOFF PASS on `mxu_tile`, on the released top `mxu` and on the ECO
-`mxu_eco`, and passed every project check on the ECO's layout;
-`signoff run --release` then passed on all three (runs/release.rst). The
-figures below come from that run. Those of the block are the ECO's layout,
-which is the one handed over, and the project checks ran on it through
-`make eco-checks`. They equal release 1.0.1's except where the table names
-the released top's figure.
+beside it, rebuilt the tile and the released top to GDS, applied the ECO,
+gave SIGNOFF PASS on the tile, the released top and the ECO, and passed every
+project check on the ECO's layout; `signoff run --release` then passed on all
+three (runs/release.rst). The block's figures are the ECO's layout, which was
+handed over. They equal release 1.0.1's except where the table names the
+released top's figure. The power rows are sign-off's figures of the same run,
+held against the goals that the limits gained after it.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -63,6 +69,8 @@ the released top's figure.
 | neighbour nets | same track, at most channel + 4 um | all 4,648 pass (the four east-margin scan turns included), longest 5.77 um | `make measure-neighbours` |
 | LANES_PER_TILE | 4 planned, 2 to 4 | 4; the 2-lane variant passes the bench at 30.43 (goal 29.44) | `make variant-2` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 20 of 20, tile 29 of 30 and 17 of 20 | sign-off |
+| power, tile (TT, workload) | at most 5.85 mW | 6.419 mW, not met | sign-off |
+| power, block (TT, workload) | at most 99.0 mW | 108.78 mW (16 tiles 102.70, strip 6.08), not met | sign-off |
 
 Synthesis gives 14,693 cells a tile and 7,966 in the strip, 243,054 in the
 block. The final layouts hold 17,418 cells a tile and 12,923 at the top, with
@@ -71,33 +79,29 @@ the clock trees, repair and hold cells. The plan estimated 28,000 a tile and
 largest legal value, so the planned size is corrected to these counts, and
 the limits hold the cell counts to twice the synthesized ones.
 
-## Release 1.1 ECO
+## Release 1.1
 
-The frozen RTL, model, testbench and layout scripts stay as they are, so
-`make top-final` still rebuilds the release database. The RTL and testbench
-changes are patches in eco/ that `make eco-sources` applies to a copy in
-build/eco/src. `make eco-layout` runs flow/eco/st_error.tcl on the released
-top's routed database: four gates beside the `st_error` register, in the room
-of three decap cells, with every other cell held in place and only the 12
-nets whose pins changed rerouted. The tile is not touched. Figures are from
-release 1.1's run at commit cbbe4d0 (runs/release.rst), except the bench on
-the frozen RTL and the hand-written mutants, which `make check` runs in CI.
-The development runs and what failed on the way are recorded in
-runs/eco_st_error.rst:
+Release 1.1 was an ECO on release 1.0.1's routed top: four gates beside the
+`st_error` register, in the room of three decap cells, with every other cell
+held in place, only the 12 nets whose pins changed rerouted and the tile
+untouched. Its sign-off configuration held a [frozen] table against the
+released DEF. Its run record is runs/eco_st_error.rst and its release run is
+in runs/release.rst. Its netlist is given there as 7,974 cells, which counts
+the 16 tile instances of the synthesized top, while sign-off's `synth_cells`
+of 7,958 counts its standard cells alone.
 
 | check | result | source |
 | --- | --- | --- |
-| sign-off of `mxu_eco`, same locked limits | SIGNOFF PASS, 31 checks, [frozen] holding; release bars pass | `make signoff`, `signoff run --release` |
+| sign-off of the ECO, same locked limits | SIGNOFF PASS, 31 checks, [frozen] holding; release bars pass | release 1.1 run |
 | frozen ports, pins, pin order, outline, clock tree, placement | 4 cells added, 0 removed, 0 resized, 0 moved, 12 nets rerouted | sign-off's frozen check |
 | setup at SS, hold at FF | +89.3 ps and +6.2 ps (released top +89.3 and +6.1) | sign-off |
-| ECO netlist against the patched RTL | equivalent; fails against the frozen RTL at `st_error` | `make eco-equivalence` |
-| new bench cases (`test=first_while_open`, 55 cases) | pass on the patched RTL, fail on the frozen RTL | `make eco-bench`, `make eco-bench-unpatched` |
-| coverage, mutants on the patched RTL | 100% lines and branches; 29 of 30 and 20 of 20; three hand-written mutants of the new term caught | sign-off, `make eco-mutants` |
-| every project check on the ECO layout | all pass: flat timing, skew, cells, M7, neighbours, scan shift, reset, S1, LEF, view matches, constraints, L2 trial | `make eco-checks`, in one call |
-| sign-off DRC over the ECO | 0 judged markers; one of the 186 windows drawn (x 0 to 11.7 um, y 156.9 to 167.9 um) holds every ECO cell and rerouted wire | sign-off, window clips in its drc folder |
+| ECO netlist against the patched RTL | equivalent; fails against the frozen RTL at `st_error` | equivalence check |
+| bench cases `test=first_while_open` (55 cases) | pass on the patched RTL, fail on the frozen RTL | bench |
+| every project check on the ECO layout | all pass | release 1.1 run |
 
-Sign-off's own draw of mutants does not mutate the new term, so the
-hand-written mutants stand in for it.
+Sign-off's own draw of mutants did not mutate the new term, so three
+hand-written mutants of it (tests/mutants) are caught by
+`make st-error-mutants`, which CI runs.
 
 ## Status
 
@@ -120,15 +124,16 @@ repeated on the release layouts (runs/handoff_checks.rst); release 1.1, the
 configuration and [frozen] table, its bench cases and mutants, every project
 check on its layout and its hand-off, signed off by one `make signoff` from a
 clean checkout and `signoff run --release` on the tile, the released top and
-the ECO (runs/release.rst).
+the ECO (runs/release.rst); that change folded into the RTL and the
+testbench, which equal the locked ones.
 
 Open and known limits:
+- The power goals (5.85 mW for the tile, 99.0 mW for the block) are not met
+  by the current layouts, which are release 1.1's; both stand in
+  signoff/pending with their figures.
 - Sign-off's DRC of the top runs on 186 of the die's 928 windows of 10 um, at
-  a release too. In release 1.1's run the drawn windows include every ECO
-  cell and rerouted wire; the other windows are covered only by the router's
-  own check of every wire, which is clean.
-- The frozen check counts decap cells as fill, so the three decap cells that
-  the ECO took out are listed only in its run record.
+  a release too. The other windows are covered only by the router's own
+  check of every wire, which is clean.
 - One mutant of the top's draw survives, in the column maximum of tile
   (0, 3): `fp32_key(x) >= fp32_key(y)` stuck at 0, which returns y for x. In
   a north-row tile the compare sees `column_in_q` and `pair_max_q`. The
@@ -187,37 +192,29 @@ The test command is
 
 It runs the reference model cases, the unit benches, the four-state reset
 check, `signoff run --only lock,design,bench,coverage,mutants` on the top and
-`--only lock,design,bench,coverage` on the tile, the same as the top's on the
-release 1.1 configuration with its patched sources, the new bench cases on the
-frozen RTL (which must fail) and the hand-written mutants of the new term, the
-tile's flow through
-placement with its equivalence check and floorplan rules, and
-`signoff run --early` on the placed tile and the synthesized top. It ends with
-a line `N passed, N failed`.
+`--only lock,design,bench,coverage` on the tile, the hand-written mutants of
+the `st_error` restart term, the tile's flow through placement with its
+equivalence check and floorplan rules, and `signoff run --early` on the
+placed tile and the synthesized top. It ends with a line
+`N passed, N failed`.
 
 `make signoff` runs scripts/full_signoff.sh: both levels to GDS with the
-tile's views, the release 1.1 ECO on the released top with its equivalence
-check, the sign-off command on the tile, the released top and the ECO, the
-project's own checks on the ECO's layout (`make eco-checks`: `block-views`,
-`measure`, `scan-shift`, `reset-x-final`, `m7-filled`, `check-block-lef`,
-`view-match`, `block-view-match`, `handoff-sdc-check`, `l2-trial`) and
-`make eco-handoff`, which fills `build/eco/handoff` for release 1.1. From a
-clean checkout at 8 threads it took 2 h 6 min for release 1.1. Release 1.0.1
-was signed off by the same script before the ECO steps were added
-(runs/release.rst), and `make handoff` still builds its hand-off. Each step's
-wall time and verdict lines go to `build/signoff-steps/summary.txt`, and the
-call fails if any step fails. `make handoff` fills `build/handoff` with both
-levels' GDS, LEF, Liberty at SS, TT and FF, netlists, sign-off's parasitics
-by corner, the constraints of each mode (sourcing nothing), the flat timing reports and the
-filled-M7 report, with `MANIFEST.txt` naming the make target, commit and
-checking run of each file and the release. Other targets: `synth-tile`, `tile-final`,
+tile's and the block's views, the sign-off command on the tile and the top,
+the project's own checks on the final layouts (`measure`, `scan-shift`,
+`reset-x-final`, `m7-filled`, `check-block-lef`, `view-match`,
+`block-view-match`, `handoff-sdc-check`, `l2-trial`) and `make handoff`.
+Each step's wall time and verdict lines go to
+`build/signoff-steps/summary.txt`, and the call fails if any step fails.
+`make handoff` fills `build/handoff` with both levels' GDS, LEF, Liberty at
+SS, TT and FF, netlists, sign-off's parasitics by corner, the constraints of
+each mode (sourcing nothing), the flat timing reports and the filled-M7
+report, with `MANIFEST.txt` naming the make target, commit and checking run
+of each file and the release. Other targets: `synth-tile`, `tile-final`,
 `tile-views`, `synth-top`, `top-final`, `block-views`, `bench`,
 `bench-crosscheck`, `variant-2`, `reset-x`, `scan-shift`, `measure`,
 `measure-tests`, `m7-filled-tests`, `check-block-lef-tests`,
 `view-match-tests`, `block-view-match-tests`, `handoff-sdc-tests`,
-`l2-trial-tests`, `eco-sources`, `eco-bench`, `eco-bench-unpatched`,
-`eco-mutants`, `eco-synth`, `eco-layout`, `eco-equivalence`, `eco-timing`,
-`eco-signoff`, `eco-checks`, `eco-handoff`, `pictures`, `pictures-routed`.
+`l2-trial-tests`, `st-error-mutants`, `pictures`, `pictures-routed`.
 
 The project needs the installed tools listed in
 [tools/README.rst](tools/README.rst) (synthesis, place and route, the
