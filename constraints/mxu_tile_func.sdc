@@ -31,8 +31,11 @@ set east_out [get_ports {ab_out[*] ab_ctl_out[*] rst_n_east scan_out_e}]
 set south_out [get_ports {col_out[*] col_out_tag[*]}]
 
 # neighbour inputs
+# The earliest change comes from a neighbour's edge register whose clock is 72 ps ahead of this
+# tile's mean, 50 ps of skew and 22 ps of derate on the clock path that the two tiles do not
+# share. That register reaches its pin through its own output inverter alone, at least 31 ps at FF.
 set_input_delay {*}$outside -max 350 [concat $west_in $east_in $north_in]
-set_input_delay {*}$outside -min -72 [concat $west_in $east_in $north_in]
+set_input_delay {*}$outside -min -41 [concat $west_in $east_in $north_in]
 
 # neighbour outputs
 set_output_delay {*}$outside -max 826 [concat $west_out $east_out $south_out]

@@ -485,6 +485,15 @@ the tile pin arrival plus the tile's own insertion delay. The insertion delay
 to every register is about 500 ps at SS, which the integration notes give to
 the core.
 
+The tile's tree is built from its clock pin at the south edge with buffers of
+drive 2 to 4 only. Each clock gate of the RTL gets a tree of its own below it,
+so the register groups that the gates clock are the clusters of the lower
+levels, and a leaf drives at most 64 clock pins. The slew aim at the register
+clock pins is 55 ps at SS (about 40 ps at TT, against sign-off's limit of
+60 ps), and the tree's own skew limit is the tile's 30 ps share. Release 1.1's
+tree aimed at 33 ps with buffers of drive up to 16, and those buffers' own
+power was most of the tree's.
+
 Skew across all tiles and the strip is at most 100 ps, shared as 30 ps inside
 a tile, 20 ps between tile clock pins and 50 ps between the strip and the
 array. Two adjacent tiles' edge registers can therefore be 50 ps apart. With
@@ -553,19 +562,23 @@ and the receiving tile (times in ps):
 item                                         setup, SS     hold, FF
 ============================================ ============= ============
 period, uncertainty                          1111, 35      8
-clock to output pin in the driving tile      at most 250   at least 0
+clock to output pin in the driving tile      at most 250   at least 31
 channel wire (at most 10 um)                 10            0
 skew between the two tiles' edge registers   50            50
 derate on the unshared clock path            40            22
-input delay                                  350           -72
+input delay                                  350           -41
 output delay                                 826           0
 left inside the receiving tile               726 - setup
 ============================================ ============= ============
 
-The hold budget of -72 ps makes each tile pad its own inputs for 80 ps of
-skew, derate and uncertainty, because the neighbour nets leave the top no room
-for cells. In shift mode the output delay is 9715 ps. Inputs are driven by a
-BUFx2 cell and outputs load 3 fF. ``scan_en`` comes from the top's buffer tree
+The hold budget of -41 ps makes each tile pad its own inputs for the skew and
+derate less the driving tile's own clock to output, because the neighbour nets
+leave the top no room for cells. The tile has no port buffers, so every output
+pin is driven by its register's output inverter, whose path takes at least
+31 ps at FF with the early derate. Release 1.1 counted 0 ps there and budgeted
+-72 ps, which padded every input about 30 ps more than the flat timing needs.
+In shift mode the output delay is 9715 ps. Inputs are driven by a BUFx2 cell
+and outputs load 3 fF. ``scan_en`` comes from the top's buffer tree
 with an input delay of at most 700 ps.
 
 RTL freeze

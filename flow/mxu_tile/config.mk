@@ -30,6 +30,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
+# No port buffers: every output is driven by a register beside its edge and every input reaches
+# registers through at most a multiplexer, so a buffer on each port costs power and serves nothing.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -38,9 +41,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 
 # clock tree
-# The tile's share of the skew budget is 30 ps; the tree builder's limit for it is a tool option and
-# is given with the tool's make include. Repair waits for the hook, which reads the constraints
-# again behind the tree, with the neighbours' drivers.
+# The tile's share of the skew budget is 30 ps. A slew aim of 55 ps at SS reads about 40 ps at TT.
+# Repair waits for the hook after the tree, which reads the constraints again behind the tree,
+# with the neighbours' drivers.
+export PRE_CTS_TCL = $(PROJECT)/flow/tile_clock_tree.tcl
+export TILE_CLOCK_SKEW_PS = 30
+export TILE_CLOCK_SLEW_PS = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC = $(SDC_FILE) $(PROJECT)/constraints/mxu_tile_drivers.sdc
 export POST_CTS_TCL = $(PROJECT)/flow/tile_post_cts.tcl
