@@ -137,9 +137,10 @@ tile-equivalence: build/tile/place/mxu_tile.odb build/tile/synth/mxu_tile.v
 # Each call runs the flow's stage unconditionally, from the stage before it. The figures of each
 # stage are copied to build/tile/notes for the run records.
 #
-# laypnr's -max_skew holds the tile's tree to its 30 ps share of the skew budget; without it the
-# tree builder spends skew on timing, and the port registers leave the mean arrival.
-tile_stage = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30" $(call orfs,mxu_tile,tile) $(1)
+# The tile's tree is designed by flow/tile_clock_tree.tcl. tools/clock_limits.tcl turns its skew
+# limit and slew aim into laypnr's options; without -max_skew the tree builder spends skew on
+# timing, and the port registers leave the mean arrival.
+tile_stage = CLOCK_LIMITS_TCL=$(CURDIR)/tools/clock_limits.tcl $(call orfs,mxu_tile,tile) $(1)
 TILE_NOTES := build/tile/notes
 tile_note = mkdir -p $(TILE_NOTES) && cp $(call reports,tile,mxu_tile)/$(1)_figures.txt $(TILE_NOTES)/$(1).txt
 
