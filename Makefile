@@ -32,6 +32,7 @@ early-top: build/top/synth/mxu.v
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/power.mk
 -include tools/top.mk
 -include mk/measure.mk
 -include mk/handoff.mk
@@ -40,6 +41,7 @@ include tools/flow.mk
 -include mk/handoff_sdc.mk
 -include mk/l2_trial.mk
 -include mk/mutants.mk
+-include mk/power.mk
 -include tools/scan.mk
 
 # layout pictures for the run records

@@ -3,11 +3,11 @@ POWER_THREADS ?= 4
 POWER_OUT ?= build/power/$(POWER_LEVEL).txt
 POWER_LOG ?= build/power/$(POWER_LEVEL).log
 
-# sign-off's power by instance and the routed database of each level, for the top those of the ECO
+# sign-off's power by instance and the routed database of each level
 power_tsv_mxu_tile := build/signoff/mxu_tile/power/instances.tsv
 power_db_mxu_tile := build/tile/final/mxu_tile.odb
-power_tsv_mxu := build/eco/check/signoff/power/instances.tsv
-power_db_mxu := build/eco/final/mxu.odb
+power_tsv_mxu := build/signoff/mxu/power/instances.tsv
+power_db_mxu := build/top/final/mxu.odb
 POWER_TSV ?= $(power_tsv_$(POWER_LEVEL))
 POWER_DB ?= $(power_db_$(POWER_LEVEL))
 POWER_REPORT ?=
