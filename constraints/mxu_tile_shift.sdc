@@ -29,7 +29,7 @@ set south_out [get_ports {col_out[*] col_out_tag[*]}]
 
 # neighbour inputs
 set_input_delay {*}$outside -max 350 [concat $west_in $east_in $north_in]
-set_input_delay {*}$outside -min -72 [concat $west_in $east_in $north_in]
+set_input_delay {*}$outside -min -41 [concat $west_in $east_in $north_in]
 
 # neighbour outputs
 set_output_delay {*}$outside -max 9715 [concat $west_out $east_out $south_out]

@@ -13,17 +13,13 @@ foreach sdc $::env(TILE_SDC) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file dirname [info script]]/hold_cells.tcl
+
 # setup repair at both corners
 repair_timing_helper -setup
 
-# hold repair at both corners
-# The input hold budget of -72 ps leaves every input about 100 ps short at the fast corner. Delay
-# cells give 60% more delay for their area than the smallest buffer, and with buffers alone the
-# hold cells took 8.5% of the cell area, so they are freed for this repair alone. Elsewhere they
-# stay barred, or the tree and setup repair take them for buffers.
-unset_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
+# hold repair at both corners, with the delay cells of flow/hold_cells.tcl
 repair_timing_helper -hold
-set_dont_use [get_lib_cells $::env(TILE_HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

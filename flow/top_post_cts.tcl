@@ -9,7 +9,8 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold repair at both corners
+# setup and hold repair at both corners, with the delay cells of flow/hold_cells.tcl
+source [file dirname [info script]]/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

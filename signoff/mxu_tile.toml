@@ -18,7 +18,7 @@ sdc = ["constraints/mxu_tile_shift.sdc", "constraints/mxu_tile_drivers.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.072, 0.350]
+input_ns = [-0.041, 0.350]
 output_ns = [0.0, 0.826]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
@@ -26,7 +26,7 @@ load_ff = 3
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.072, 0.350]
+input_ns = [-0.041, 0.350]
 output_ns = [0.0, 9.715]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3

@@ -34,6 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# No port buffers: every input reaches a port register with no logic between and every output
+# leaves a register.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -48,6 +51,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 # branch are built behind it by script, from the insertion delay in the tile's view figures. The
 # constraints are read again behind the tree, so repair waits for the hook.
 export PRE_CTS_TCL = $(PROJECT)/flow/top_pre_cts.tcl
+export STRIP_CLOCK_SKEW_PS = 30
+export STRIP_CLOCK_SLEW_PS = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT)/flow/top_post_cts.tcl
@@ -62,6 +67,7 @@ export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 # HOLD_SLACK_MARGIN before detailed routing.
 export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top_pre_grt.tcl

@@ -37,7 +37,7 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in_e scan_out_e north scan_in_w scan_out_w south
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/tile_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 
 # clock tree
@@ -55,9 +55,11 @@ export POST_CTS_TCL = $(PROJECT)/flow/tile_post_cts.tcl
 # Sign-off extracts the routed tile afresh and the top times it flat later, where hold inside a block
 # reads a few ps worse, so hold is repaired 10 ps past zero at both corners.
 export HOLD_SLACK_MARGIN = 10
-export TILE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
+# The repair on global routes takes the delay cells for hold too.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hold_cells.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tile_post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/tile_post_drt.tcl
 

@@ -1,0 +1,45 @@
+# port buffers where a port meets logic
+# Ports are not buffered by the flow, since most inputs reach registers alone and every output
+# leaves a register through its own output inverter. An input that also reaches a gate gets one
+# buffer at its pin, so that no port drives logic directly.
+proc port_meets_logic { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { ![regexp {^(SDF|DFF|ICG|BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  if { [$net getSigType] in { POWER GROUND CLOCK } } {
+    continue
+  }
+  if { [port_meets_logic $net] } {
+    lappend buffered [$bterm getName]
+  }
+}
+foreach name $buffered {
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+}
+puts "port buffers: [llength $buffered] inputs meet logic"
