@@ -1,14 +1,7 @@
 # clock tree, repair, routing and fill of the top, a stage a call
-# The top's stages follow tools/flow.mk's placement and use its flow call. The tree builder's skew
-# limit applies to the strip's tree alone; the H-tree to the tiles is built by flow/top_clock_tree.tcl.
-CTS_ARGS_mxu := -sink_clustering_enable -repair_clock_nets -max_skew 30
-
-# cells kept out of the top's layout
-# The top frees the HB delay cells for its hold repair, as the tile does. Every input port reaches
-# a port register with no logic between, and with 5% derate on both clock paths of about 380 ps
-# each op_data bit needs up to 60 ps of padding at the slow corner. With BUFx2 alone, hold repair
-# stopped at its limit of 3,616 cells, 11% of the top's cell area.
-DONT_USE_mxu := $(DONT_USE_mxu_tile)
+# The top's stages follow tools/flow.mk's placement and use its flow call. The strip's tree is
+# designed in flow/top_pre_cts.tcl, which reaches laypnr's skew and slew options through
+# tools/clock_limits.tcl; the H-tree to the tiles is built by flow/top_clock_tree.tcl.
 
 # the bump points that the power grid step found, for the sources of signoff/mxu.toml
 build/top/place/feed_points.toml: build/top/place/mxu.odb
@@ -22,7 +15,7 @@ top_note = mkdir -p $(TOP_NOTES) && cp $(call reports,top,mxu)/$(1)_figures.txt 
 # flow's hooks.
 $(top_results)/4_cts.odb: build/top/place/mxu.odb build/top/place/feed_points.toml tools/top_pre_cts.tcl \
 	tools/top_repair.tcl
-	$(call orfs,mxu,top) PRE_CTS_TCL=$(CURDIR)/tools/top_pre_cts.tcl do-cts
+	$(call orfs,mxu,top) PRE_CTS_TCL=$(CURDIR)/tools/top_pre_cts.tcl CLOCK_LIMITS_TCL=$(CURDIR)/tools/clock_limits.tcl do-cts
 	@$(call top_note,4_cts)
 	@echo "mxu after the tree and repair:" $$(cat $(TOP_NOTES)/4_cts.txt)
 
