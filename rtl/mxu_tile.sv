@@ -36,16 +36,11 @@ module mxu_tile
   assign scan_out_w = 1'b0;
 
   // west input registers
-  logic [A_BITS-1:0] a_q;
-  logic [B_BITS-1:0] b_q;
   logic [CTL_W-1:0]  ctl_q;
   logic              rst_n;
 
-  always_ff @(posedge mx_clk) begin
-    a_q <= ab_in[A_LSB +: A_BITS];
-    b_q <= ab_in[B_LSB +: B_BITS];
+  always_ff @(posedge mx_clk)
     rst_n <= mx_rst_n;
-  end
 
   always_ff @(posedge mx_clk) begin
     if (!rst_n)
@@ -61,6 +56,13 @@ module mxu_tile
     ab_out[B_LSB + B_REST +: B_BITS] <= ab_in[B_LSB +: B_BITS];
     rst_n_east <= mx_rst_n;
   end
+
+  // the lanes read their share from the forward registers, which hold the same beat
+  logic [A_BITS-1:0] a_share;
+  logic [B_BITS-1:0] b_share;
+
+  assign a_share = ab_out[A_LSB +: A_BITS];
+  assign b_share = ab_out[B_LSB + B_REST +: B_BITS];
 
   always_ff @(posedge mx_clk) begin
     if (!rst_n)
@@ -83,8 +85,8 @@ module mxu_tile
       .clk        (mx_clk),
       .scan_en    (scan_en),
       .rst_n      (rst_n),
-      .a          (a_q[0 +: 16]),
-      .b          (b_q[16*n +: 16]),
+      .a          (a_share[0 +: 16]),
+      .b          (b_share[16*n +: 16]),
       .ctl        (ctl_q),
       .result     (row_even[32*n +: 32]),
       .result_done(lane_done[0][n])
@@ -94,8 +96,8 @@ module mxu_tile
       .clk        (mx_clk),
       .scan_en    (scan_en),
       .rst_n      (rst_n),
-      .a          (a_q[16 +: 16]),
-      .b          (b_q[16*n +: 16]),
+      .a          (a_share[16 +: 16]),
+      .b          (b_share[16*n +: 16]),
       .ctl        (ctl_q),
       .result     (row_odd[32*n +: 32]),
       .result_done(lane_done[1][n])
