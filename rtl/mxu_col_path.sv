@@ -183,7 +183,17 @@ module mxu_col_path
     );
   end
 
-  always_ff @(posedge mx_clk) begin
+  // loaded only for a beat, which is the only cycle that reads them
+  logic column_clk;
+
+  mxu_clock_gate u_column_gate (
+    .clk      (mx_clk),
+    .enable   (max_enter | sum_enter),
+    .scan_en  (scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     column_in_q <= column_in;
     addend_q <= addend;
   end
