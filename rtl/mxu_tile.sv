@@ -183,7 +183,17 @@ module mxu_tile
     end
   end
 
-  always_ff @(posedge mx_clk)
+  // the data register loads only with a valid beat, every reader qualifies it with the tag
+  logic dn_clk;
+
+  mxu_clock_gate u_dn_gate (
+    .clk      (mx_clk),
+    .enable   (chain_tag[DN_VALID]),
+    .scan_en  (scan_en),
+    .gated_clk(dn_clk)
+  );
+
+  always_ff @(posedge dn_clk)
     dn_out <= chain_data;
 
   always_ff @(posedge mx_clk) begin
