@@ -112,20 +112,33 @@ module mxu_tile
   localparam int SEL_DELAY = 12;
 
   logic [SEL_DELAY-1:0][2:0] sel_line;
+  logic [2:0]                sel_next;
   logic [2:0]                done_sel;
   logic [2:0]                step7_sel;
 
-  always_ff @(posedge mx_clk) begin
-    if (ctl_q[CTL_VALID] && ctl_q[CTL_LAST] && !ctl_q[CTL_SEED])
-      sel_line[0] <= ctl_q[CTL_SEL +: 3];
-    else
-      sel_line[0] <= '0;
+  assign sel_next = (ctl_q[CTL_VALID] && ctl_q[CTL_LAST] && !ctl_q[CTL_SEED]) ? ctl_q[CTL_SEL +: 3] : '0;
+  assign done_sel = sel_line[SEL_DELAY-2];
+  assign step7_sel = sel_line[SEL_DELAY-1];
+
+  // The line is held while it and its input are all zeros, since a shift would
+  // leave it unchanged. The maximum bit of the last stage is never read.
+  logic sel_busy;
+  logic sel_clk;
+
+  assign sel_busy = (|sel_next) | (|sel_line[SEL_DELAY-2:0]) | step7_sel[SEL_ROWS] | step7_sel[SEL_SUM];
+
+  mxu_clock_gate u_sel_gate (
+    .clk      (mx_clk),
+    .enable   (sel_busy),
+    .scan_en  (scan_en),
+    .gated_clk(sel_clk)
+  );
+
+  always_ff @(posedge sel_clk) begin
+    sel_line[0] <= sel_next;
     for (int i = 1; i < SEL_DELAY; i++)
       sel_line[i] <= sel_line[i-1];
   end
-
-  assign done_sel = sel_line[SEL_DELAY-2];
-  assign step7_sel = sel_line[SEL_DELAY-1];
 
   // drain schedule: merge_done is high in the cycle before edge W+7
   logic step7_q;
