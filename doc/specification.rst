@@ -326,6 +326,12 @@ while its reset is asserted, so that the synchronous clear is loaded. Every
 flip-flop is a scan flip-flop and every reset is synchronous, because no ASAP7
 scan flip-flop has an asynchronous reset.
 
+A data register that is read only while a valid bit beside it is set loads
+only in the cycles in which that bit is loaded high. In the tile these are the
+drain chain's data register and the column path's input and addend registers. The drain
+selection line is held while it and its input are all zeros, because a shift
+would not change it.
+
 Each tile has two scan chains: ``scan_in_e`` at the west edge to ``scan_out_e``
 at the east, and ``scan_in_w`` at the east edge to ``scan_out_w`` at the west.
 The top joins each tile row into one chain, from ``scan_in[R]`` east through
@@ -369,6 +375,9 @@ The control word holds, from bit 0: valid, seed, first, last, fresh (operand k
 below 3), bank (2 bits, k mod 3) and the drain selection of the product (3
 bits, meaningful with last). The strip computes every field. Bit positions
 are named in ``mxu_pkg``.
+
+``dn_out`` and ``col_out`` are meaningful only while the valid bit of their
+tag is set. In other cycles they hold an earlier value.
 
 A tile takes B elements n = 0 to LANES_PER_TILE/2 - 1 from ab_in bits
 32 + 16n. The element that was at bits 32 + 16(n + LANES_PER_TILE/2) leaves on
