@@ -65,3 +65,7 @@ max = 30
 figure = "die_area_um2"
 min = 89353.0
 max = 89354.0
+
+[[goal]]
+figure = "power_mw"
+max = 99.0

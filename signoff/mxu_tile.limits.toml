@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.035]
 figure = "die_area_um2"
 min = 4025.5
 max = 4026.3
+
+[[goal]]
+figure = "power_mw"
+max = 5.85
