@@ -63,8 +63,8 @@ proc scan_tie { bterm } {
 
 # A scan output that was tied had no port buffer, because port buffering skips constant outputs.
 # The chain's last flip-flop then reaches the port through a buffer of the same master as the other
-# output ports' buffers, placed on that flip-flop for legalizing. Where no port has a buffer, the
-# port joins the flip-flop's net.
+# output ports' buffers, placed on that flip-flop for legalizing. Where no port has a buffer, it is a
+# BUFx2, since the flip-flop's output also drives logic.
 proc port_buffer { block source port_net port last_flop } {
   set master ""
   foreach bterm [$block getBTerms] {
@@ -82,9 +82,7 @@ proc port_buffer { block source port_net port last_flop } {
     }
   }
   if { $master eq "" } {
-    $port connect $source
-    odb::dbNet_destroy $port_net
-    return
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   }
   set buffer [odb::dbInst_create $block $master scan_buffer_[regsub -all {[][]} [$port getName] _]]
   foreach mterm [$master getMTerms] {
