@@ -31,11 +31,14 @@ set east_out [get_ports {ab_out[*] ab_ctl_out[*] rst_n_east scan_out_e}]
 set south_out [get_ports {col_out[*] col_out_tag[*]}]
 
 # neighbour inputs
-# The earliest change comes from a neighbour's edge register whose clock is 72 ps ahead of this
-# tile's mean, 50 ps of skew and 22 ps of derate on the clock path that the two tiles do not
-# share. That register reaches its pin through its own output inverter alone, at least 31 ps at FF.
+# A tile's output changes no earlier than 8 ps after its own mean clock arrival, which its output
+# hold check holds. Tile clock pins lie within 20 ps and the top's unshared clock path adds up to
+# 22 ps of derate, so east and north inputs change no earlier than 34 ps before this tile's mean.
+# The west inputs of column 0 come from the strip, whose registers may lie 50 ps outside the
+# array's 50 ps, with 27 ps of derate from the root and at least 28 ps of their own clock to pin.
 set_input_delay {*}$outside -max 350 [concat $west_in $east_in $north_in]
-set_input_delay {*}$outside -min -41 [concat $west_in $east_in $north_in]
+set_input_delay {*}$outside -min -99 $west_in
+set_input_delay {*}$outside -min -41 [concat $east_in $north_in]
 
 # neighbour outputs
 set_output_delay {*}$outside -max 826 [concat $west_out $east_out $south_out]

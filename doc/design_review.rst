@@ -85,8 +85,8 @@ whether the covering test or run exists and passes on the current design.
        tiles' edge registers can be 50 ps apart and 5% OCV adds about 20 ps
        at FF. Hold on u_tile_1_1 to u_tile_1_2 was about 30 ps short.
      - high
-     - The tile's input hold budget covers about 80 ps of skew and is padded
-       inside the tile.
+     - The tile's input hold budget covers the skew and derate and is padded
+       inside the tile. The power revision splits it by edge (P1).
      - flat timing across the hierarchy, hold at SS and FF on every
        tile-to-tile and tile-to-strip path
      - passes (flat hold +15.2 ps at FF on neighbour paths)
@@ -144,3 +144,62 @@ whether the covering test or run exists and passes on the current design.
        and the tile's IR-drop run is fed only at those points on M6.
      - tile sign-off ir with power sources at the via stacks
      - passes (tile IR drop 0.28% fed at the via-stack points)
+
+Power revision
+--------------
+
+The power revision after release 1.1 changes the tile's registers and the
+clock structure of both levels. It was reviewed by one reviewer who had no
+part in it and who got the requirements, the specification and the changes:
+the merge of the tile's west input registers into its forward registers,
+the clock gates on the drain chain, the column path and the selection line,
+the trees of small buffers and the tile's input hold budget. The reviewer ran
+the benches on each change, a lockstep simulation of the old and new tile
+with random control, tags, resets and seed packets at both legal values of
+LANES_PER_TILE (0 differences at the ports), and a four-state test of the
+first cycles after reset, and found the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - P1
+     - The first budget of -41 ps on every tile input counted a driving
+       tile. The west inputs of column 0 come from the strip, whose
+       registers may lie 50 ps outside the array's 50 ps of arrivals, with
+       27 ps of derate from the root: such an input could change up to
+       50 ps before the tile's hold padding allows, and the top cannot add
+       cells on those nets.
+     - high
+     - The west inputs take their own budget of -99 ps, the east and north
+       inputs -41 ps (specification, Tile port budgets).
+     - flat timing across the hierarchy, hold at SS and FF on every
+       strip-to-tile and tile-to-tile path, and sign-off's port budget check
+       of the tile
+     - see the power run record (runs, power_recovery.rst)
+   * - P2
+     - After a reset of 16 cycles, ``dn_out`` of a gated tile is unknown
+       where the old tile showed 0, until the first valid beat; its tag is
+       0 in both.
+     - low
+     - No RTL change, because every reader qualifies the data with its tag.
+       The specification says that ``dn_out`` and ``col_out`` are unknown
+       after reset until their first valid beat.
+     - four-state reset check (``make reset-x``, ``make reset-x-final``)
+     - passes
+   * - P3
+     - The credit of 31 ps for the driving tile's clock to output is not
+       true of every output (a SDFHx4 with an SLVT inverter gives 28.4 ps at
+       FF) and nothing checks it.
+     - low
+     - The budget rests on the driving tile's own output hold check, which
+       holds every output pin until 8 ps after that tile's mean arrival
+       (specification, Tile port budgets).
+     - sign-off hold of the tile, and flat timing
+     - passes with the tile's sign-off

@@ -377,7 +377,8 @@ bits, meaningful with last). The strip computes every field. Bit positions
 are named in ``mxu_pkg``.
 
 ``dn_out`` and ``col_out`` are meaningful only while the valid bit of their
-tag is set. In other cycles they hold an earlier value.
+tag is set. In other cycles they hold an earlier value, and after reset they
+are unknown until their first valid beat.
 
 A tile takes B elements n = 0 to LANES_PER_TILE/2 - 1 from ab_in bits
 32 + 16n. The element that was at bits 32 + 16(n + LANES_PER_TILE/2) leaves on
@@ -505,10 +506,10 @@ power was most of the tree's.
 
 Skew across all tiles and the strip is at most 100 ps, shared as 30 ps inside
 a tile, 20 ps between tile clock pins and 50 ps between the strip and the
-array. Two adjacent tiles' edge registers can therefore be 50 ps apart. With
-5% derate on the unshared clock path (about 20 ps at FF) and 8 ps of hold
-uncertainty, a tile input's hold budget covers about 80 ps of skew, padded
-inside the tile, because the neighbour nets leave the top no room for cells.
+array. Each tile pads its own inputs for hold to the budgets of section Tile
+port budgets, which take the 20 ps between tile clock pins, the strip's
+50 ps and the derate on the unshared clock path (about 22 ps at FF, 27 ps
+from the root), because the neighbour nets leave the top no room for cells.
 
 The top's hold repair works to 6 ps past zero at SS and FF. Two builds of the
 top from one commit give the same database, so the margin has no build-to-build
@@ -567,25 +568,35 @@ beside its edge, so each neighbour path is register to register across one
 channel. The budgets split the period between the driving tile, the channel
 and the receiving tile (times in ps):
 
-============================================ ============= ============
+============================================ ============= ================
 item                                         setup, SS     hold, FF
-============================================ ============= ============
+============================================ ============= ================
 period, uncertainty                          1111, 35      8
-clock to output pin in the driving tile      at most 250   at least 31
+driving tile, clock to output pin            at most 250   from 8 after its
+                                                           own mean
 channel wire (at most 10 um)                 10            0
-skew between the two tiles' edge registers   50            50
+skew between the two tiles' mean arrivals    50            20
 derate on the unshared clock path            40            22
-input delay                                  350           -41
+input delay, east and north inputs           350           -41
+input delay, west inputs                     350           -99
 output delay                                 826           0
 left inside the receiving tile               726 - setup
-============================================ ============= ============
+============================================ ============= ================
 
-The hold budget of -41 ps makes each tile pad its own inputs for the skew and
-derate less the driving tile's own clock to output, because the neighbour nets
-leave the top no room for cells. The tile has no port buffers, so every output
-pin is driven by its register's output inverter, whose path takes at least
-31 ps at FF with the early derate. Release 1.1 counted 0 ps there and budgeted
--72 ps, which padded every input about 30 ps more than the flat timing needs.
+For hold, a tile's own output hold check (output delay 0 at its mean clock
+arrival and 8 ps of uncertainty) keeps every output pin from changing before
+8 ps after that tile's mean, whatever the skew inside it. The receiving tile
+then sees the change no earlier than 8 - 20 - 22 = -34 ps from its own mean,
+and its budget of -41 ps leaves 7 ps. The west inputs of column 0 come from
+the strip, whose registers may lie up to 50 ps outside the array's arrivals,
+which span 50 ps. With 27 ps of derate where the strip's branch leaves the
+H-tree at its root, less at least 28 ps of the strip register's own clock to
+pin, the west budget is 28 - 100 - 27 = -99 ps. Every tile pads its own
+inputs to these budgets, because the neighbour nets leave the top no room for
+cells. Release 1.1 used -72 ps on every input, which padded the east and
+north inputs about 30 ps more than needed and the west inputs about 27 ps
+less than the strip's allowance.
+
 In shift mode the output delay is 9715 ps. Inputs are driven by a BUFx2 cell
 and outputs load 3 fF. ``scan_en`` comes from the top's buffer tree
 with an input delay of at most 700 ps.

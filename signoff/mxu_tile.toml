@@ -16,6 +16,34 @@ sdc = ["constraints/mxu_tile_shift.sdc", "constraints/mxu_tile_drivers.sdc"]
 
 # neighbour budgets, derived in the specification (Tile port budgets)
 [[timing.port]]
+name = "ab_in*"
+modes = ["func", "shift"]
+input_ns = [-0.099, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "ab_ctl_in*"
+modes = ["func", "shift"]
+input_ns = [-0.099, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "mx_rst_n"
+modes = ["func", "shift"]
+input_ns = [-0.099, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_in_e"
+modes = ["func", "shift"]
+input_ns = [-0.099, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [-0.041, 0.350]
