@@ -51,24 +51,24 @@ power_clocks_place := ideal
 power_clocks_cts := propagated
 power_clocks_grt := propagated
 power_clocks_final := propagated
-POWER_DB = $(power_db_$(POWER_STAGE))
-POWER_OUT = $(POWER_BUILD)/$(POWER_STAGE)
+ESTIMATE_DB = $(power_db_$(POWER_STAGE))
+ESTIMATE_OUT = $(POWER_BUILD)/$(POWER_STAGE)
 
 # Another activity file or scope can be given on the command line, and is then read as it is.
 POWER_ACTIVITY ?= $(POWER_BUILD)/activity.vcd
 POWER_SCOPE ?= $(subst .,/,$(POWER_SIM_SCOPE))
 POWER_SDC := constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
 
-power_estimate = POWER_LIBS="$(call corner_libs,TT)" POWER_DB=$(POWER_DB) POWER_SDC="$(POWER_SDC)" \
+power_estimate = POWER_LIBS="$(call corner_libs,TT)" POWER_DB=$(ESTIMATE_DB) POWER_SDC="$(POWER_SDC)" \
 	POWER_PARASITICS=$(power_parasitics_$(POWER_STAGE)) POWER_CLOCKS=$(power_clocks_$(POWER_STAGE)) \
 	POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	POWER_INSTANCES=$(POWER_OUT)/instances.tsv POWER_SUMMARY=$(POWER_OUT)/summary.txt \
-	laypnr -exit -threads $(POWER_THREADS) scripts/power_estimate.tcl > $(POWER_OUT)/power.log 2>&1
+	POWER_INSTANCES=$(ESTIMATE_OUT)/instances.tsv POWER_SUMMARY=$(ESTIMATE_OUT)/summary.txt \
+	laypnr -exit -threads $(POWER_THREADS) scripts/power_estimate.tcl > $(ESTIMATE_OUT)/power.log 2>&1
 
-tile-power-estimate: $(POWER_DB) $(filter $(POWER_BUILD)/activity.vcd,$(POWER_ACTIVITY)) scripts/power_estimate.tcl $(POWER_SDC)
-	@test -n "$(POWER_DB)" || { echo "POWER_STAGE must be place, cts, grt or final, not '$(POWER_STAGE)'"; exit 1; }
-	@rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+tile-power-estimate: $(ESTIMATE_DB) $(filter $(POWER_BUILD)/activity.vcd,$(POWER_ACTIVITY)) scripts/power_estimate.tcl $(POWER_SDC)
+	@test -n "$(ESTIMATE_DB)" || { echo "POWER_STAGE must be place, cts, grt or final, not '$(POWER_STAGE)'"; exit 1; }
+	@rm -rf $(ESTIMATE_OUT) && mkdir -p $(ESTIMATE_OUT)
 	@start=$$(date +%s.%N); $(power_estimate); status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if [ $$status != 0 ]; then grep -E '^(Error|\[ERROR)' $(POWER_OUT)/power.log || tail -6 $(POWER_OUT)/power.log; \
-		rm -f $(POWER_OUT)/instances.tsv $(POWER_OUT)/summary.txt; echo "power estimate at $(POWER_STAGE) failed"; exit 1; fi; \
-	printf 'seconds %.1f\n' $$seconds >> $(POWER_OUT)/summary.txt; cat $(POWER_OUT)/summary.txt
+	if [ $$status != 0 ]; then grep -E '^(Error|\[ERROR)' $(ESTIMATE_OUT)/power.log || tail -6 $(ESTIMATE_OUT)/power.log; \
+		rm -f $(ESTIMATE_OUT)/instances.tsv $(ESTIMATE_OUT)/summary.txt; echo "power estimate at $(POWER_STAGE) failed"; exit 1; fi; \
+	printf 'seconds %.1f\n' $$seconds >> $(ESTIMATE_OUT)/summary.txt; cat $(ESTIMATE_OUT)/summary.txt
