@@ -43,3 +43,26 @@ foreach name $buffered {
     -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
 }
 puts "port buffers: [llength $buffered] inputs meet logic"
+
+# output drivers
+# An output pin is driven by its register's output inverter. With inverters of drive 1 the tile's
+# view read the drain outputs' hold 10 ps optimistic at SS against flat timing, since such a driver's
+# delay follows the load that each extraction gives the pin. Every output inverter has drive 3.
+set resized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^INVx[12]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour] } {
+      replace_cell [get_cells [$inst getName]] INVx3_ASAP7_75t_$flavour
+      incr resized
+    }
+  }
+}
+puts "port drivers: $resized output inverters set to drive 3"
