@@ -15,15 +15,15 @@ mxu,timed_endpoints,26796
 mxu,wire_length_um,170680
 mxu_tile,bench_column_latency_cycles,25
 mxu_tile,bench_products_per_cycle,60.87
-mxu_tile,cell_area_um2,2408.54
+mxu_tile,cell_area_um2,2412.2
 mxu_tile,core_area_um2,4025.9
 mxu_tile,die_area_um2,4025.9
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.008648
+mxu_tile,hold_slack_ns,0.009193
 mxu_tile,period_ns,1.111
-mxu_tile,power_mw,5.64825
-mxu_tile,setup_slack_ns,0.033226
+mxu_tile,power_mw,5.63962
+mxu_tile,setup_slack_ns,0.017172
 mxu_tile,synth_cells,14810
 mxu_tile,timed_endpoints,10678
-mxu_tile,wire_length_um,85093.4
+mxu_tile,wire_length_um,85047.6
