@@ -176,7 +176,8 @@ stage  where                            content
 S0     strip, at the pins               port register with a two-entry skid buffer
 S1     strip                            decode, mode register, sequencer, intake rule
 S2     strip, beside each tile row      row staging of the A pair, B and control
-T0     tile (R, C), C cycles after C=0  west input registers, east forward registers
+T0     tile (R, C), C cycles after C=0  control input registers, forward registers
+                                        that also feed the lanes
 M1, M2 tile                             exact multiply
 E1     tile                             bank select, alignment
 E2     tile                             add, leading-one detection
@@ -192,7 +193,10 @@ Control and reset run east with the data, one tile a cycle. The operand
 rows reach every tile row in the same cycle, so all tiles of one column act in
 the same cycle, and tile column C acts C cycles after column 0. A is carried
 east unchanged. B is rotated by LANES_PER_TILE/2 elements at each hop so that
-every tile takes its B elements from the same bits of its input.
+every tile takes its B elements from the same bits of its input. The lanes
+read their A pair and B elements from the forward registers, which hold the
+beat in T0. Release 1.1 held these bits a second time in input registers at
+the west edge, loaded at the same edge.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~

@@ -141,6 +141,19 @@ Hold cells
   by more than that (doc/design_review.rst, P1), so the west inputs take
   -99 ps and the east and north inputs -41 ps.
 
+Strip hold cells, path by path
+  Release 1.1's worst hold paths at FF (sign-off's hold report) run from an
+  ``op_data`` input to the op port's registers. The input changes at the
+  reference register's arrival, 222.1 ps, while the op port's register
+  (``second_data[0]``) is clocked at 255.4 ps through its clock gate, 33 ps
+  later; with 8 ps of uncertainty and 4.4 ps of hold time the data must
+  arrive by 267.8 ps. The input buffer, two BUFx2 hold cells and a repair
+  buffer brought it to 274.0 ps. Each of the 256 data bits feeds two skid
+  registers, which is where 1,902 of the 2,134 hold cells sat. The padding is
+  what the budget asks for, so the fix is the cell: the same padding in HB
+  cells took 961 cells and 0.18 mW on the op port in the new layout, against
+  0.67 mW.
+
 Registers
   The drain chain's data, the column path's north input and addend and the
   selection line are each behind a clock gate opened by their valid bit
@@ -148,3 +161,89 @@ Registers
   the same bits as the forward registers, loaded at the same edge, so the
   lanes now read the forward registers and the duplicates are gone. This
   was found while reading the register table, after the plan above.
+
+Sign-off runs of the tile
+-------------------------
+
+Each row is sign-off's run of one routed tile on the way (``signoff run
+signoff/mxu_tile.toml``, TT, the workload). The estimate column is the flow's
+estimate where it was run.
+
+================================================ ======= ========= ======= ======= =============================
+tile build                                       power   estimate  setup   hold    verdict, what failed
+                                                 (mW)    (mW)      (ps)    (ps)
+================================================ ======= ========= ======= ======= =============================
+release 1.1                                      6.419   6.555     +23.8   +6.4    PASS
+tree, no port buffers, -41 ps budget, register   5.807             +21.0   -23.4   FAIL: 85 inputs met logic
+merge                                                                              with no buffer; shift-mode
+                                                                                   hold at FF, whose constraints
+                                                                                   still held -72 ps; budget in
+                                                                                   the configuration
+HB cells in every hold repair, a buffer where    5.782   5.916     +21.3   +6.1    FAIL: the two scan outputs
+an input meets logic, shift budget -41 ps                                          joined their flip-flop's net
+clock gates on the drain chain, column path      5.579   5.710     +30.8   +8.1    record only
+and selection line; BUFx2 on the scan outputs
+west inputs at -99 ps after the review           5.648             +33.2   +8.6    PASS
+================================================ ======= ========= ======= ======= =============================
+
+The review's split of the input budget gave back 0.069 mW, in about 330
+more hold cells on the west inputs. The last row is the layout of release
+1.2.
+
+Before and after
+----------------
+
+Sign-off's power of release 1.1 and of the last row above (tile) and of the
+top built on it (strip and block), by the classes of ``make power-breakdown``,
+in mW:
+
+============================== ======= ======= ======= =======
+class                          tile    tile    strip   strip
+                               1.1     1.2     1.1     1.2
+============================== ======= ======= ======= =======
+registers                      2.866   2.502   2.377   2.412
+combinational logic            1.822   1.978   0.818   1.232
+clock tree buffers             0.975   0.598   0.824   0.849
+named clock cells (H-tree)     --      --      0.469   0.415
+clock gates                    0.246   0.259   0.089   0.100
+port buffers                   0.232   0.001   0.146   0.001
+hold cells                     0.185   0.189   0.742   0.246
+repair buffers                 0.094   0.121   0.574   0.447
+other                          --      --      0.036   0.026
+total                          6.419   5.648   6.078   5.727
+block (16 tiles and strip)                     108.78  96.10
+============================== ======= ======= ======= =======
+
+Leakage, part of every class, fell from 0.0254 to 0.0227 mW in the tile.
+In the tile the registers gave 0.36 mW (0.24 from the three clock gates,
+0.12 net from the 64 merged registers) and the tree 0.36 mW with its gates. The
+port buffers' 0.23 mW moved in part to the output inverters, which now drive
+the pins and the channel wires (0.129 mW in the output ports' row against
+0.018), so the combinational class rose by 0.16 mW. In the strip the hold
+cells gave 0.50 mW. The strip's combinational class rose by 0.41 mW, mostly
+on the drivers of the tiles' west inputs (0.60 against 0.45 mW), whose
+padding now sits inside the tiles, and on the 258 buffers at inputs that meet
+logic, which the table books as logic.
+
+Timing moved with the power. The tile's setup slack rose from +23.8 to
++33.2 ps. The top's fell from +89.3 to +25.9 ps: its worst path is now a
+scan input at 500 ps of input delay into tile (2, 0)'s ``scan_in_e``, whose
+-99 ps hold padding inside the tile shows as setup time in the tile's view.
+The flat timing still passes every check (runs, measurements table in the
+README).
+
+What was not done
+-----------------
+
+- The strip's operand staging (680 flip-flops, 1.21 mW) holds four copies
+  of B, one beside each tile row. One copy with buffered wires to the four
+  rows would save up to about 0.6 mW, but it changes the strip's pipeline,
+  and the block's goal was met without it.
+- Sizing recovery on paths with slack, the strip's repair buffers first,
+  was not done beyond what the changes above gave (repair buffers in the
+  strip 0.574 to 0.447 mW). Both goals were met without it.
+- Power recovery in the repair step (``repair_timing -recover_power``) was
+  tried once on the tile's clock-tree database and changed no cell; it is
+  not used.
+- Glitch power is not counted, by sign-off or by the estimate, so no operand
+  isolation was tried.
