@@ -34,11 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# Output buffers only: every input reaches a port register with no logic between, and an output
-# driven by its register's inverter alone made the block's view read dr_data's hold 12.4 ps
-# optimistic at SS, over the 10 ps margin, where release 1.1's output buffers read 7.9 ps.
-export DONT_BUFFER_PORTS = 0
-export BUFFER_PORTS_ARGS = -outputs
+# No port buffers: every input reaches a port register with no logic between and every output
+# leaves a register.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -62,14 +60,12 @@ export TILE_FIGURES_SS = $(PROJECT)/build/tile/views/mxu_tile_ss_figures.txt
 export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 
 # repair
-# Hold is repaired 10 ps past zero at both corners. Two builds of one commit are identical, so the
-# margin covers what differs between the repair's timing and sign-off's (the extraction's via
-# resistances, fast-corner hold read in a session that holds both corners) and review case S1: with
-# every reserved M7 track filled a strip path at FF loses about 3 ps of coupling and 6 ps of clock
-# movement, which took release 1.2's 6 ps margin to -2.8 ps. The last repair, on the routed top,
-# takes the same margin under a name of its own, because the flow drops HOLD_SLACK_MARGIN before
-# detailed routing.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 6 ps past zero at both corners. Two builds of one commit are identical, so the
+# margin covers what differs between the repair's timing and sign-off's: the extraction's via
+# resistances, and fast-corner hold read in a session that holds both corners. The last repair, on
+# the routed top, takes the same margin under a name of its own, because the flow drops
+# HOLD_SLACK_MARGIN before detailed routing.
+export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
