@@ -9,16 +9,24 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.1 (commit cbbe4d0). It changes one behaviour of
-release 1.0.1: an operand marked first that is accepted while a product is
-open also sets ``st_error`` (Mortar-MXU interface, section Status). It is an
-ECO of four gates in the strip on the release 1.0.1 layout. Ports, pins,
-outline, clock tree, the tile and the placement of every other cell are
-unchanged. Its hand-off is built from its own commit by ``make signoff``
-there, which writes it to ``build/eco/handoff``. The figures in these notes
-are those of release 1.0.1. The release 1.1 run gave the same figures on the
-ECO's layout, except 4 cells more in the strip, hold at FF of +6.2 ps at
-sign-off and +13.8 ps of hold at SS with the reserved tracks filled.
+The current release is 1.1 (commit cbbe4d0), and its hand-off is built from
+its own commit by ``make signoff`` there, into ``build/eco/handoff``.
+Release 1.2, the power revision, is not signed off yet: its run (commit
+954dc7f) gave SIGNOFF PASS at both levels with the power goals met and missed
+three of the project's checks (section Known limits and open items). These
+notes give release 1.2's figures from that run. What changes for the core
+against release 1.1:
+
+* Power at TT on the workload run is 95.90 mW for the block, against
+  108.78 mW in release 1.1 (5.640 mW a tile, 5.67 mW in the strip).
+* The behaviour that release 1.1 added as an ECO, ``st_error`` set by an
+  operand marked first while a product is open, is built from the RTL.
+  Nothing else changes at the ports.
+* Every layer of the tile and of the block is new. The block's abstract keeps
+  every pin where it was, and the reserved M7 tracks stay open. The block's
+  Liberty views, netlist, parasitics and GDS are new, and so are the clock
+  figures below (insertion delay 405 ps at SS on the mean, against 375 ps in
+  release 1.1).
 
 Block
 -----
@@ -186,25 +194,27 @@ their netlists and parasitics.
      - SIGNOFF PASS
      - PASS
    * - setup at SS, functional
-     - +23.8 ps
-     - +89.3 ps
-     - +23.8 ps
+     - +17.2 ps
+     - +35.4 ps
+     - +17.2 ps
    * - hold at SS, functional
-     - +26.0 ps
-     - +14.3 ps
-     - +12.2 ps
+     - +25.1 ps
+     - +16.2 ps
+     - +11.1 ps
    * - hold at FF, functional
-     - +6.4 ps
-     - +6.1 ps
-     - +6.4 ps
+     - +9.2 ps
+     - +5.3 ps
+     - +5.3 ps
    * - setup at SS, shift
-     - +103.6 ps
-     - +6,478 ps
+     - +8,906 ps
+     - +6,424 ps
      - not timed
 
 On the 48 neighbour pairs alone (tile to tile, strip to tile, tile to strip
-and the scan turns) the flat timing gives +334.9 ps of setup at SS, +12.2 ps
-of hold at SS and +15.2 ps of hold at FF.
+and the scan turns) the flat timing gives +437.9 ps of setup at SS, +11.1 ps
+of hold at SS and +17.1 ps of hold at FF. The top's worst setup path runs from
+``scan_in[2]`` at its 500 ps input budget into tile (2, 0)'s ``scan_in_e``,
+whose hold padding inside the tile counts as setup time in the tile's view.
 
 Clock
 -----
@@ -217,7 +227,7 @@ The block's tree starts at the ``mx_clk`` pin. An H-tree runs to the sixteen
 tile clock pins, each tile has its own tree, and the strip's registers hang on
 a branch matched to the tile pin arrival plus the tile's insertion delay. No
 clock wire of the block is on M7. Figures are measured flat on the routed
-block, over all 45,215 flip-flops, with sign-off's parasitics.
+block, over all 44,191 flip-flops, with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -228,33 +238,35 @@ block, over all 45,215 flip-flops, with sign-off's parasitics.
      - FF
      - limit
    * - insertion delay, mean (least to most)
-     - 375.1 (361.8 to 415.3)
-     - 241.8 (231.0 to 251.5)
+     - 405.1 (390.7 to 455.2)
+     - 249.2 (238.8 to 270.4)
      - about 500 at SS planned
    * - skew over every flip-flop of the tiles and the strip
-     - 53.5
-     - 20.4
+     - 64.5
+     - 31.6
      - 100
    * - skew inside a tile, worst tile
-     - 10.8
-     - 7.0
+     - 12.1
+     - 11.4
      - 30
    * - skew between the sixteen tile clock pins
-     - 3.9
-     - 3.2
+     - 4.4
+     - 3.5
      - 20
    * - strip flip-flops outside the array's arrivals
-     - 31.5
-     - 2.9
+     - 40.4
+     - 11.2
      - 50
    * - port registers off the mean arrival at the top's registers
        (sign-off)
-     - 7.4
-     - 7.9
+     - 12.0
+     - 15.2
      - 55.6
 
-The clock slew at every register clock pin of the top is at most 32.6 ps at
-TT against sign-off's limit of 60 ps.
+The clock slew at every register clock pin is at most 37.9 ps at TT in the
+top and 38.4 ps in the tile, against sign-off's limit of 60 ps. Both levels'
+trees aim at 55 ps at SS with buffers of drive 2 to 4, which costs less power
+than release 1.1's sharper trees.
 
 Port budgets
 ------------
@@ -283,16 +295,17 @@ both modes.
 The hand-off constraints give every budget as a plain ``set_input_delay`` or
 ``set_output_delay`` against ``mx_clk``, with ``-reference_pin`` on the clock
 pin of one of the strip's flip-flops, and source nothing. In both modes that
-flip-flop is ``u_strip.u_drain_buffer.g_entry[7].g_segment[1].segment_q[4]``,
+flip-flop is ``u_strip.u_drain_buffer.g_entry[6].g_segment[2].segment_q[14]``,
 the one nearest the mean clock arrival of the strip's flip-flops at SS, TT and
-FF together. The first lines of each file give its arrival and the mean:
+FF together. The first lines of each file give its arrival and the mean
+(release 1.2's run):
 
 ====== ============================ ============================
 corner mean arrival, strip (ps)     reference flip-flop (ps)
 ====== ============================ ============================
-SS     403.4                        403.4
-TT     299.4                        299.5
-FF     239.3                        239.2
+SS     439.7                        439.6
+TT     321.3                        321.4
+FF     253.0                        252.9
 ====== ============================ ============================
 
 A timer that takes no reference pin can count the budgets from the edge at
@@ -305,9 +318,11 @@ sign-off command and are not handed over.
 with the hand-off netlist, sign-off's parasitics and, for the top, the tile's
 Liberty view. It compares the worst setup and hold slack, to registers and to
 outputs, with sign-off's at SS and FF in both modes, for the block and for the
-tile. All 32 agree within 1 ps. The largest difference is 0.72 ps at SS, where
-sign-off picks its reference flip-flop at that corner alone. A copy with the
-``op_ready`` budget 20 ps larger fails the check.
+tile. In release 1.2's run the block's 16 agree within 0.28 ps and the tile's
+at SS within 0.57 ps, but three of the tile's at FF, in each mode, differ by
+1.47 ps against the check's margin of 1 ps, so the tile's hand-off
+constraints read its output and input paths 1.5 ps off at FF. This is open.
+A copy with the ``op_ready`` budget 20 ps larger fails the check.
 
 The kit's clock-gate cells give their clock arcs the condition
 ENA + !ENA * SE. With ``scan_en`` held at 1, OpenSTA takes those arcs as
@@ -344,7 +359,7 @@ Scan
 ----
 
 Every flip-flop of the block is a scan flip-flop, on one of six chains. Each
-tile has two chains of 1,277 flip-flops: ``e`` from its west edge to its east
+tile has two chains of 1,245 flip-flops: ``e`` from its west edge to its east
 edge, and ``w`` back. Chain R (0 to 3) enters at ``scan_in[R]``, runs east
 through the ``e`` chains of tile row R from column 0 to column 3, turns at the
 east margin into the ``w`` chain of the same tile, and runs back west through
@@ -353,16 +368,16 @@ the ``w`` chains to ``scan_out[R]``. Chains 4 and 5 lie in the strip.
 ===== =============== ================ =========== ====================================
 chain in              out              flip-flops  route
 ===== =============== ================ =========== ====================================
-0     ``scan_in[0]``  ``scan_out[0]``  10,216      tile row 0, east then back west
-1     ``scan_in[1]``  ``scan_out[1]``  10,216      tile row 1, east then back west
-2     ``scan_in[2]``  ``scan_out[2]``  10,216      tile row 2, east then back west
-3     ``scan_in[3]``  ``scan_out[3]``  10,216      tile row 3, east then back west
+0     ``scan_in[0]``  ``scan_out[0]``  9,960       tile row 0, east then back west
+1     ``scan_in[1]``  ``scan_out[1]``  9,960       tile row 1, east then back west
+2     ``scan_in[2]``  ``scan_out[2]``  9,960       tile row 2, east then back west
+3     ``scan_in[3]``  ``scan_out[3]``  9,960       tile row 3, east then back west
 4     ``scan_in[4]``  ``scan_out[4]``  2,176       strip
 5     ``scan_in[5]``  ``scan_out[5]``  2,175       strip, output inverted
 ===== =============== ================ =========== ====================================
 
 The lengths are counted in the final netlists through the chains' buffers and
-inverters, and sum to 45,215. Chain 5 inverts, so ``scan_out[5]`` shows the
+inverters, and sum to 44,191. Chain 5 inverts, so ``scan_out[5]`` shows the
 complement of the bit shifted in at ``scan_in[5]`` 2,175 cycles earlier. The
 other five chains do not invert.
 
@@ -402,16 +417,16 @@ the two levels add. Sign-off gives each drop as a share of 0.7 V.
      - VSS
    * - tile, at its 66 via-stack points a rail
      - 1.0%
-     - 0.302% (2.12 mV)
-     - 0.299% (2.09 mV)
+     - 0.243% (1.70 mV)
+     - 0.245% (1.71 mV)
    * - top, at the 48 bumps a rail, five points a bump
      - 2.0%
-     - 0.873% (6.11 mV)
-     - 0.971% (6.80 mV)
+     - 0.767% (5.37 mV)
+     - 0.854% (5.98 mV)
    * - block, both levels added
      - 3%
-     - 1.18%
-     - 1.27%
+     - 1.01%
+     - 1.10%
 
 Reserved M7 tracks
 ------------------
@@ -432,9 +447,10 @@ section Reserved M7 tracks). The coupling to these wires counts twice for
 setup and not at all for hold. Each of the 2,000 worst paths of a check then
 loses the largest movement of its own clock pins under the wires, and the
 paths beyond them lose twice the largest movement of any clock pin. Port paths
-are included, with their budgets held fixed. The wires add 3,185.8 fF of
-coupling to 3,418 data nets and 46.3 fF to 248 clock nets of the top, and
-117.2 fF to 2,120 data nets and 7.9 fF to 85 clock nets of the tile.
+are included, with their budgets held fixed. In release 1.2's run the wires
+add 3,198.8 fF of coupling to 3,592 data nets and 39.5 fF to 143 clock nets of
+the top, and 111.9 fF to 1,994 data nets and 6.6 fF to 54 clock nets of the
+tile.
 
 .. list-table::
    :header-rows: 1
@@ -446,28 +462,34 @@ coupling to 3,418 data nets and 46.3 fF to 248 clock nets of the top, and
      - worst path with its clock movement
      - verdict
    * - setup at SS
-     - +22.9 ps
-     - +22.7 ps
-     - +17.5 ps (+22.7 ps less 5.3 ps), inside the accumulate loop of
-       ``u_tile_3_3``
+     - +16.2 ps
+     - +16.3 ps
+     - +7.6 ps (+16.3 ps less 8.7 ps), inside the accumulate loop of
+       ``u_tile_3_1``
      - pass
    * - hold at SS
-     - +14.0 ps
-     - +17.3 ps
-     - +13.4 ps (+14.6 ps less 1.1 ps), from the input ``op_data[2]`` to
-       the strip's register ``u_strip.port_mode_q[2]``
+     - +12.7 ps
+     - +12.3 ps
+     - +5.7 ps (+12.3 ps less 6.7 ps), from ``u_tile_3_0``'s drain output
+       to the strip's drain buffer
      - pass
    * - hold at FF
-     - +6.4 ps
-     - +6.0 ps
-     - +4.3 ps (+8.8 ps less 4.5 ps), between two registers of the strip
-     - pass
+     - +5.7 ps
+     - +2.9 ps
+     - -2.8 ps (+3.1 ps less 5.9 ps), between two registers of the strip's
+       op port
+     - fail
 
-The paths beyond the 2,000 listed keep +47.2 ps of setup at SS, +23.3 ps of
-hold at SS and +6.1 ps of hold at FF. Port paths take their budgets from the
-strip's register nearest the strip's mean clock arrival, as sign-off does. The clock movement is a bound, and it is
-pessimistic where the launch and capture clocks share part of the tree, since
-one L2 wire cannot be in two states under one clock edge.
+The paths beyond the 2,000 listed keep +24.9 ps of setup at SS, +18.0 ps of
+hold at SS and +3.5 ps of hold at FF. Port paths take their budgets from the
+strip's register nearest the strip's mean clock arrival, as sign-off does. The
+clock movement is a bound, and it is pessimistic where the launch and capture
+clocks share part of the tree, since one L2 wire cannot be in two states under
+one clock edge. Release 1.2's run missed hold at FF because the top's hold
+repair kept 6 ps, less than the 2.8 ps of coupling and 5.9 ps of clock
+movement that the filled tracks take from a strip path. A repair to 10 ps was
+tried and left another strip path at -6.1 ps on a development build, so it
+was taken back and this is open.
 
 ``make l2-trial`` routes a wire on every reserved track over the block's
 abstract alone. It places ``mxu.lef`` in a die 2.304 um larger on every side,
@@ -497,8 +519,8 @@ The core may take the tile views to read at most 10 ps optimistic (Liberty
 slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
 largest on the scan turn at the east margin, where both registers lie in one
 tile and a Liberty cell cannot credit the clock path that they share inside
-it. Between tiles the views read pessimistic by up to about 10 ps for setup.
-The delivered views give these differences, Liberty slack less flat slack:
+it. Between tiles the views read pessimistic by up to about 21 ps for setup.
+Release 1.2's views give these differences, Liberty slack less flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -510,36 +532,41 @@ The delivered views give these differences, Liberty slack less flat slack:
      - scan turn (4)
      - verdict
    * - setup at SS
-     - -10.4 to -7.5 ps
-     - -5.2 to +3.8 ps
-     - -32.8 ps
+     - -20.5 to -7.7 ps
+     - -2.7 to +3.3 ps
+     - -31.8 ps
      - pass
    * - setup at TT
-     - -7.3 to -5.2 ps
-     - -3.9 to +3.3 ps
-     - -23.8 ps
+     - -13.2 to -5.4 ps
+     - -1.7 to +2.0 ps
+     - -21.8 ps
      - pass
    * - setup at FF
-     - -5.3 to -3.5 ps
-     - -3.0 to +2.6 ps
-     - -18.7 ps
+     - -8.4 to -4.0 ps
+     - -1.0 to +1.0 ps
+     - -15.7 ps
      - pass
    * - hold at SS
-     - +1.3 to +3.5 ps
-     - -3.8 to +6.8 ps
-     - -25.3 ps
+     - +0.9 to +5.7 ps
+     - -2.3 to +5.0 ps
+     - -23.5 ps
+     - pass
+   * - hold at TT
+     - -0.3 to +1.9 ps
+     - -1.4 to +2.9 ps
+     - -16.2 ps
      - pass
    * - hold at FF
-     - +0.4 to +1.9 ps
-     - -1.6 to +3.8 ps
-     - -15.2 ps
+     - -0.1 to +2.7 ps
+     - -1.0 to +2.0 ps
+     - -12.0 ps
      - pass
 
-The views read at most 6.8 ps optimistic. For setup at SS they read the scan
-turns 32.8 ps pessimistic, which gives the core less slack than the layout
-has, never more. The TT view reads from -18.8 ps (the scan turn) to +5.2 ps
-for hold. Setup at TT and FF was first compared after release 1.1, on the
-same views and the ECO's layout (runs/handoff_checks.rst).
+The views read at most 5.7 ps optimistic. For setup at SS they read the scan
+turns 31.8 ps pessimistic, which gives the core less slack than the layout
+has, never more. The tile's outputs are driven by inverters of drive 3: with
+drive 1 a drain output's hold read 10.3 ps optimistic at SS, because a weak
+driver's delay follows the load that each extraction gives the pin.
 
 Block views
 -----------
@@ -563,7 +590,7 @@ The views may read at most 10 ps optimistic (view slack above flat slack) and
 at most 15 ps pessimistic. Most of the difference comes from the two
 extractions: against the flat block on the layout tool's own parasitics the
 SS view reads within -3.9 and +0.6 ps, while the two extractions alone move
-the flat port slacks by -9.5 to +8.1 ps. The delivered views give:
+the flat port slacks by -9.5 to +8.1 ps. Release 1.2's run gave:
 
 .. list-table::
    :header-rows: 1
@@ -574,24 +601,31 @@ the flat port slacks by -9.5 to +8.1 ps. The delivered views give:
      - most pessimistic
      - verdict
    * - SS
-     - +7.9 ps, earliest clock to ``dr_data[60]``
-     - -9.7 ps, latest clock to ``dr_data[246]``
-     - pass
+     - +12.4 ps, earliest clock to ``dr_data[61]``
+     - -13.7 ps, latest clock to ``dr_data[61]``
+     - fail
    * - TT
-     - +5.3 ps, earliest clock to ``dr_data[246]``
-     - -6.2 ps, latest clock to ``dr_data[60]``
+     - +8.1 ps, earliest clock to ``dr_data[61]``
+     - -9.0 ps, latest clock to ``dr_data[61]``
      - pass
    * - FF
-     - +4.1 ps, hold at ``scan_in[0]``
-     - -4.5 ps, latest clock to ``dr_data[60]``
+     - +6.2 ps, hold at ``scan_in[3]``
+     - -6.4 ps, latest clock to ``dr_data[61]``
      - pass
+
+That run's top had no output buffers, so each output was driven by its
+register's inverter alone, whose delay follows the load that each extraction
+gives the pin. Release 1.1, with output buffers, read +7.9 and -9.7 ps at SS.
+Output buffers again were tried and read 10.9 ps optimistic on a development
+build, so they were taken back and this is open.
 
 Shift mode gives the same figures at each corner. A view with one arc moved by
 20 ps, the FF view given as the SS one, a view with a port missing and one
 with a port's arcs removed each fail the check.
 
-The views' own session, in ``build/top/views``, reports a worst hold slack of
-+2.1 ps at FF, against sign-off's +6.1 ps. That figure is of the session, not
+In release 1.1 the views' own session, in ``build/top/views``, reported a
+worst hold slack of +2.1 ps at FF, against sign-off's +6.1 ps (release 1.2's
+run: +3.6 ps against +5.3 ps). That figure is of the session, not
 of the view. The session reads no driving cell, which costs 2.1 ps on the
 worst input path, and it picks its reference flip-flop for the port budgets
 before it reads its parasitics, so that flip-flop lies 3.2 ps early against
@@ -601,10 +635,12 @@ depend on the budgets, and the comparison above times the views themselves.
 Known limits and open items
 ---------------------------
 
-The tile, the released top and the release 1.1 ECO give SIGNOFF PASS, also
-under the release bars, and every project check passes on the layouts that
-are handed over. The release record in the project's runs gives the verdict
-lines of each release build.
+Release 1.1 is signed off and is the current release. Release 1.2's run gave
+SIGNOFF PASS at both levels with the power goals met, and missed three of the
+project's own checks, so release 1.2 is not signed off: timing with the
+reserved M7 tracks filled, the block's Liberty views at SS and the tile's
+hand-off constraints at FF. The release record in the project's runs gives
+the verdict lines of each release build.
 
 .. list-table::
    :header-rows: 1
@@ -613,21 +649,24 @@ lines of each release build.
    * - item
      - status
    * - timing with the reserved M7 tracks filled
-     - Passes. The bound on the clock movement is pessimistic where launch
-       and capture share part of the tree.
+     - Release 1.2's run: hold at FF -2.8 ps on a strip path, open. The
+       bound on the clock movement is pessimistic where launch and capture
+       share part of the tree.
    * - L2 wires over the block
      - All 1,631 reserved tracks route in detail over the abstract. The trial
        routes no chip net beside them, does not take the wires up to M8, and
        runs the global step without capacity limits.
    * - block Liberty views
-     - Within 10 ps optimistic and 15 ps pessimistic of flat timing at every
-       port, at SS, TT and FF in both modes. Most of the difference comes
-       from the two extractions.
+     - Release 1.2's run: 12.4 ps optimistic at SS on ``dr_data``, over the
+       10 ps allowed, open; within the margins at TT and FF. Most of the
+       difference comes from the two extractions.
    * - tile Liberty views
-     - The views read up to 32.8 ps pessimistic on the four scan turns, within
+     - The views read up to 31.8 ps pessimistic on the four scan turns, within
        the 40 ps allowed.
    * - constraints
      - The hand-off files name their reference flip-flop and source nothing.
+       The tile's read three worst slacks at FF 1.47 ps from sign-off's,
+       against the check's 1 ps; the cause was not traced.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
        their condition.
    * - parasitics
@@ -637,8 +676,7 @@ lines of each release build.
        beyond review case S1.
    * - DRC
      - The deck ran on a sample of windows, 186 of 928 at the top and 36 of
-       49 in the tile. In release 1.1 the windows drawn include every ECO
-       cell and rerouted wire. Markers in the rules that stock blocks also
+       49 in the tile. Markers in the rules that stock blocks also
        break are not judged.
    * - LVS
      - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
@@ -647,12 +685,12 @@ lines of each release build.
      - Not checked, because the kit has no antenna rules.
    * - equivalence
      - Compared with ``scan_en`` at 0 and without the scan outputs, which the
-       scan shift simulation covers. In the tile, 23 of 7,967 compare points
+       scan shift simulation covers. In the tile, 24 of 7,775 compare points
        of the multiplier rest on 20,000 random cycles instead of a proof.
    * - IR drop
      - Static only, with ideal supplies at the feed points and the current of
        a workload run without cell delays, so glitch power is left out. No
        dynamic drop or electromigration analysis was run.
    * - hold margin
-     - The top's hold repair works to 6 ps past zero, and its worst hold at
-       FF at sign-off is +6.1 ps.
+     - The top's hold repair works to 6 ps past zero, and in release 1.2's
+       run its worst hold at FF at sign-off was +5.3 ps.

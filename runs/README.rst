@@ -164,3 +164,36 @@ markers that stock blocks also show.
      - 0
      - 2,456.5 (tile), 2,419.1 (top), 2,419.6 (ECO)
      - release.rst
+   * - power revision, development builds of the tile
+     - 47b6686 to da1bf2b
+     - tile
+     - GDS, sign-off at each step (SIGNOFF PASS from 47b6686)
+     - +21.0 to +33.2
+     - 0
+     - -23.4 to +9.2
+     - 0
+     - 0
+     - 2,345.2 to 2,412.2
+     - power_recovery.rst
+   * - release 1.2 run, clean checkout, ``make signoff`` and ``--release``
+     - 954dc7f
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels, 95.90 mW; m7-filled, block-view-match and handoff-sdc-check fail
+     - +17.2 tile, +35.4 top
+     - 0
+     - +9.2 tile, +5.3 top
+     - 0
+     - 0
+     - 2,412.2 (tile), 2,358.0 (top)
+     - release.rst, power_recovery.rst
+   * - top with 10 ps hold margin and output buffers, development build (taken back)
+     - 5e4622f
+     - top
+     - GDS; m7-filled (hold at FF -6.1 ps) and block-view-match (+10.9 ps at SS) still fail
+     - +40.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - 2,336.3 (flow)
+     - release.rst

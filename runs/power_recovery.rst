@@ -151,7 +151,7 @@ Strip hold cells, path by path
   buffer brought it to 274.0 ps. Each of the 256 data bits feeds two skid
   registers, which is where 1,902 of the 2,134 hold cells sat. The padding is
   what the budget asks for, so the fix is the cell: the same padding in HB
-  cells took 961 cells and 0.18 mW on the op port in the new layout, against
+  cells took 846 cells and 0.16 mW on the op port in release 1.2, against
   0.67 mW.
 
 Registers
@@ -184,53 +184,76 @@ an input meets logic, shift budget -41 ps                                       
 clock gates on the drain chain, column path      5.579   5.710     +30.8   +8.1    record only
 and selection line; BUFx2 on the scan outputs
 west inputs at -99 ps after the review           5.648             +33.2   +8.6    PASS
+output inverters of drive 3, after view-match    5.640             +17.2   +9.2    PASS (release 1.2)
+read a drain output's hold 10.3 ps optimistic
 ================================================ ======= ========= ======= ======= =============================
 
 The review's split of the input budget gave back 0.069 mW, in about 330
-more hold cells on the west inputs. The last row is the layout of release
+more hold cells on the west inputs. With inverters of drive 1 on the output
+pins, view-match read the tile view's hold at SS 10.3 ps optimistic on a
+drain output into the strip (margin 10 ps), since a weak driver's delay
+follows the load that each extraction gives the pin; drive 3 brought it to
+5.7 ps and cost nothing measurable. The last row is the layout of release
 1.2.
 
 Before and after
 ----------------
 
-Sign-off's power of release 1.1 and of the last row above (tile) and of the
-top built on it (strip and block), by the classes of ``make power-breakdown``,
-in mW:
+Sign-off's power of release 1.1 and of release 1.2 (the release run), by the
+classes of ``make power-breakdown``, in mW. The full tables of release 1.2
+are runs/power_breakdown_release_1_2_tile.txt and
+runs/power_breakdown_release_1_2_top.txt.
 
 ============================== ======= ======= ======= =======
 class                          tile    tile    strip   strip
                                1.1     1.2     1.1     1.2
 ============================== ======= ======= ======= =======
-registers                      2.866   2.502   2.377   2.412
-combinational logic            1.822   1.978   0.818   1.232
-clock tree buffers             0.975   0.598   0.824   0.849
-named clock cells (H-tree)     --      --      0.469   0.415
-clock gates                    0.246   0.259   0.089   0.100
+registers                      2.866   2.508   2.377   2.409
+combinational logic            1.822   2.006   0.818   1.185
+clock tree buffers             0.975   0.565   0.824   0.800
+named clock cells (H-tree)     --      --      0.469   0.414
+clock gates                    0.246   0.258   0.089   0.109
 port buffers                   0.232   0.001   0.146   0.001
-hold cells                     0.185   0.189   0.742   0.246
-repair buffers                 0.094   0.121   0.574   0.447
-other                          --      --      0.036   0.026
-total                          6.419   5.648   6.078   5.727
-block (16 tiles and strip)                     108.78  96.10
+hold cells                     0.185   0.183   0.742   0.247
+repair buffers                 0.094   0.119   0.574   0.477
+other                          --      --      0.039   0.029
+total                          6.419   5.640   6.078   5.671
+block (16 tiles and strip)                     108.78  95.90
 ============================== ======= ======= ======= =======
 
-Leakage, part of every class, fell from 0.0254 to 0.0227 mW in the tile.
+Leakage, part of every class, fell from 0.0254 to 0.0222 mW in the tile.
 In the tile the registers gave 0.36 mW (0.24 from the three clock gates,
-0.12 net from the 64 merged registers) and the tree 0.36 mW with its gates. The
-port buffers' 0.23 mW moved in part to the output inverters, which now drive
-the pins and the channel wires (0.129 mW in the output ports' row against
-0.018), so the combinational class rose by 0.16 mW. In the strip the hold
-cells gave 0.50 mW. The strip's combinational class rose by 0.41 mW, mostly
-on the drivers of the tiles' west inputs (0.60 against 0.45 mW), whose
-padding now sits inside the tiles, and on the 258 buffers at inputs that meet
+0.12 net from the 64 merged registers) and the tree 0.40 mW with its gates.
+The port buffers' 0.23 mW moved in part to the output inverters, which now
+drive the pins and the channel wires (0.155 mW in the output ports' row
+against 0.018), so the combinational class rose by 0.18 mW. In the strip the
+hold cells gave 0.50 mW. The strip's combinational class rose by 0.37 mW,
+mostly on the drivers of the tiles' west inputs (0.60 against 0.45 mW), whose
+padding now sits inside the tiles, and on the buffers at inputs that meet
 logic, which the table books as logic.
 
-Timing moved with the power. The tile's setup slack rose from +23.8 to
-+33.2 ps. The top's fell from +89.3 to +25.9 ps: its worst path is now a
-scan input at 500 ps of input delay into tile (2, 0)'s ``scan_in_e``, whose
--99 ps hold padding inside the tile shows as setup time in the tile's view.
-The flat timing still passes every check (runs, measurements table in the
-README).
+Timing moved with the power. The tile's setup slack went from +23.8 to
++17.2 ps and its hold from +6.4 to +9.2 ps. The top's setup went from +89.3
+to +35.4 ps: its worst path is now a scan input at 500 ps of input delay into
+tile (2, 0)'s ``scan_in_e``, whose -99 ps hold padding inside the tile shows
+as setup time in the tile's view. The top's hold at FF went from +6.1 to
++5.3 ps, between two registers of the strip. The flat timing and every other
+check still pass (runs/release.rst).
+
+What failed on the way
+----------------------
+
+Release 1.2's run (runs/release.rst) gave SIGNOFF PASS at both levels with
+both goals met, and missed three of the project's checks. Two follow from
+this revision: with every reserved M7 track filled, hold at FF on a strip
+path read -2.8 ps, since the top's hold repair kept 6 ps while the filled
+tracks take about 9 ps from such a path; and the block's view read
+``dr_data``'s output hold 12.4 ps optimistic at SS, since the top's outputs
+had lost their buffers. Commit 5e4622f repaired the top's hold to 10 ps and
+buffered its 265 outputs again, and on a development build S1 read -6.1 ps
+on another strip path and the block view 10.9 ps optimistic, so d82a837 took
+it back. The third miss, the tile's hand-off constraints at FF (1.47 ps
+against 1 ps), is not traced. All three are open (runs/release.rst).
 
 What was not done
 -----------------

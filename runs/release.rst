@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.2 run
+---------------
+
+Release 1.2's run is of commit 954dc7f, the power revision of release 1.1
+(runs/power_recovery.rst), with release 1.1's ``st_error`` change built from
+the RTL. A clean clone of 954dc7f, with an empty build folder and the locked
+limits beside it, ran ``make signoff`` once at 8 threads. It rebuilt the
+tile and the top to GDS with their views, signed off both, ran every project
+check on the final layouts and wrote the hand-off. ``signoff run --release``
+then ran on both levels side by side, each with a folder of its own. Three
+of the project's checks failed, so release 1.2 is not signed off::
+
+    commit 954dc7fd8dfed1f099bdff21985b8c2dcfcd724f, 8 threads, started 2026-12-25 02:03 UTC
+    PASS  tile-layout  77 s
+    PASS  top-layout  87 s
+    PASS  signoff-mxu_tile  591 s
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  signoff-mxu  1789 s
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  measure  968 s
+    PASS  scan-shift  5 s
+    PASS  reset-x-final  2 s
+    FAIL  m7-filled  1190 s
+    PASS  check-block-lef  2 s
+    PASS  view-match  733 s
+    FAIL  block-view-match  935 s
+    FAIL  handoff-sdc-check  262 s
+    PASS  l2-trial  1 s
+    PASS  handoff  0 s
+    ended 2026-12-25 03:54 UTC
+    failed: m7-filled block-view-match handoff-sdc-check
+
+The release runs, after ``make signoff`` had ended::
+
+    signoff run signoff/mxu_tile.toml --release   (1,137 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (586 s, ended by a kill signal)
+    signoff run signoff/mxu.toml --release        (1161 s, alone, in build/release/mxu2)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first release run of the top ended with exit 137, a kill signal, while a
+development sign-off, two project checks of a development build and CI shared
+the machine; every check that it had reached had passed. The second ran with
+no other run beside it.
+
+Sign-off's figures of this run:
+
+================================ ============ ============
+figure                           ``mxu_tile`` ``mxu``
+================================ ============ ============
+power at TT, workload (mW)       5.640        95.90 (strip 5.67)
+setup at SS                      +17.2 ps     +35.4 ps
+hold at FF                       +9.2 ps      +5.3 ps
+IR drop, worst rail              0.24%        0.85%
+clock slew at TT, worst pin      38.4 ps      37.9 ps
+synthesized cells                14,810       7,956
+placed cells                     17,199       12,430
+mutants, all and control         29/30, 17/20 29/30, 19/20
+================================ ============ ============
+
+The misses, in the lines of that run::
+
+    FAIL hold at FF with filled M7 tracks (data x0, clock x1): worst slack -2.8 ps with each
+         path's clock shift, on u_strip.u_op_port.head_type[2]$_DFF_P_/CLK to
+         u_strip.u_op_port.second_data[9]$_DFF_P_/CLK (+3.1 ps less 5.9 ps), limit 0
+    FAIL func at SS, optimistic side: at most +12.4 ps (output_min of dr_data[61], +561.9 ps
+         against +549.5 ps at u_strip.u_drain_buffer.dr_data[61]$_DFF_P_/QN), margin +10 ps
+    FAIL mxu_tile output_setup/func/FF: +168.29 ps against sign-off's +169.76 ps, difference
+         -1.47 ps, margin 1 ps
+    FAIL mxu_tile setup/func/FF: +451.82 ps against sign-off's +450.35 ps, difference +1.47 ps
+    FAIL mxu_tile output_hold/func/FF: +29.50 ps against sign-off's +30.98 ps, difference -1.48 ps
+
+and the same three of the tile's in shift mode. The first is review case S1:
+the top's hold repair kept 6 ps, and with every reserved M7 track filled a
+strip path at FF loses 2.8 ps of coupling and 5.9 ps of clock movement. The
+second is the block's view of ``dr_data``: the top had no output buffers, so
+each output was driven by its register's inverter alone, whose delay follows
+the load that each extraction gives the pin (release 1.1, with output
+buffers, read +7.9 ps). The third was not traced: the tile's hand-off
+constraints name a reference flip-flop within 0.1 ps of the hand-off
+session's mean arrival at every corner, yet three of the tile's worst slacks
+at FF differ from sign-off's by 1.47 ps.
+
+Commit 5e4622f repaired the top's hold to 10 ps and buffered its outputs
+again. On a development build of that commit, from the same tile, neither
+miss was mended, and d82a837 took the change back::
+
+    FAIL hold at FF with filled M7 tracks (data x0, clock x1): worst slack -6.1 ps with each
+         path's clock shift, on u_strip.u_op_port.head_type[1]$_DFF_P_/CLK to
+         u_strip.s1_data[14]$_DFF_P_/CLK (-0.9 ps less 5.1 ps), limit 0
+    FAIL shift at SS, optimistic side: at most +10.9 ps (output_min of dr_data[93],
+         +515.9 ps against +505.0 ps at u_strip.u_drain_buffer.dr_data[93]$_DFF_P_/QN)
+
+The wider margin moved the worst S1 path to another strip register, which
+reads -0.9 ps with the tracks filled before any clock movement, so the
+repair's margin in its own timing did not reach it. Both misses are open.
+
+An earlier call of ``make signoff`` in the same clone failed at its top
+sign-off, which stopped at once: the sign-off folder held a report written by
+the sign-off of a stopped clone of an earlier commit, whose process had not
+ended, and sign-off refuses a folder that it did not write. Every process of
+the earlier runs was ended and the build folder emptied, and the call above
+ran from that empty folder.
+
 Release 1.1
 -----------
 

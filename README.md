@@ -8,20 +8,27 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-Release 1.1 is commit cbbe4d0, signed off at every level. It changed one
-behaviour of release 1.0.1: an operand marked first that is accepted while a
-product is open also sets `st_error` (interface manual, section Status). It
-was made as an ECO of four gates on release 1.0.1's routed top, and its
-figures are in the table below and its record in runs/release.rst. That
-change is now part of the RTL and the testbench, the ECO's scripts have left
-the tree, and `make signoff` builds every level from the sources. Release
-1.1's database is rebuilt from its own commit, cbbe4d0, and release 1.0.1's
-from 5d59b97.
-
-The work after release 1.1 takes power out at the same clock, outline and
-function. The locked limits now hold power goals of at most 5.85 mW for the
-tile and 99.0 mW for the block, against release 1.1's 6.419 mW and
-108.78 mW. These goals are not met yet and stand in signoff/pending.
+The current release is 1.1 (commit cbbe4d0). Release 1.2, the power
+revision, is not signed off yet. Its release run, a clean checkout of
+commit 954dc7f, gave SIGNOFF PASS at both levels with both power goals met:
+the block draws 95.90 mW at TT on the workload run against 108.78 mW, and a
+tile 5.640 mW against 6.419 mW, about 12% less, at the same clock, outline,
+pins and function. Three of the project's own checks missed on that run:
+timing with the reserved M7 tracks filled (review case S1, hold at FF
+-2.8 ps), the block's Liberty views against flat timing (12.4 ps optimistic
+at SS against a 10 ps margin) and the tile's hand-off constraints at FF
+(1.47 ps from sign-off against a 1 ps margin). A fix of the two first was
+tried (the top's hold repaired to 10 ps and its outputs buffered again) and
+failed on a development build, so it was taken back; all three are open. The changes from
+release 1.1 are clock gates on three register groups of the tile that load
+in cycles where their value is not used, 64 tile registers that duplicated
+the forward registers merged into them, clock trees of small buffers at both
+levels, port buffers only where they serve, and hold repair with the HB
+delay cells and an input hold budget derived from its cause
+(runs/power_recovery.rst). Release 1.1's `st_error` change, an ECO on
+release 1.0.1's routed top, is now built from the RTL. Release 1.1's
+database is rebuilt from its own commit, cbbe4d0, and release 1.0.1's from
+5d59b97.
 
 ![routed top](runs/mxu_routed.png)
 
@@ -31,53 +38,49 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-The figures below are release 1.1's (commit cbbe4d0). One `make signoff`
-from a clean checkout of it, with an empty build folder and the locked limits
-beside it, rebuilt the tile and the released top to GDS, applied the ECO,
-gave SIGNOFF PASS on the tile, the released top and the ECO, and passed every
-project check on the ECO's layout; `signoff run --release` then passed on all
-three (runs/release.rst). The block's figures are the ECO's layout, which was
-handed over. They equal release 1.0.1's except where the table names the
-released top's figure. The power rows are sign-off's figures of the same run,
-held against the goals that the limits gained after it.
+The figures below are from release 1.2's run (commit 954dc7f). One
+`make signoff` from a clean checkout of it, with an empty build folder and
+the locked limits beside it, rebuilt both levels to GDS, gave SIGNOFF PASS on
+the tile and the top and passed every project check but three;
+`signoff run --release` then passed on the tile; on the top the first release run ended by a kill signal after 586 s, with the tile's beside it, and a second one alone passed (runs/release.rst). Release 1.1's
+figures stand beside them.
 
-| target | limit | measured | source |
-| --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | sign-off |
-| sign-off, released top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | sign-off |
-| sign-off, release 1.1 ECO | SIGNOFF PASS | PASS, 31 checks, [frozen] holding: 4 cells added, 0 removed, 0 resized, 0 moved, 12 nets rerouted; release bars pass | sign-off |
-| clock mx_clk, tile | 1.111 ns at SS | setup +23.8 ps at SS, hold +6.4 ps at FF | sign-off |
-| clock mx_clk, top | 1.111 ns at SS | setup +89.3 ps at SS, hold +6.2 ps at FF (released top +6.1 ps) | sign-off |
-| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +334.9 ps at SS, hold +12.2 ps at SS and +15.2 ps at FF; every path: setup +23.8 ps, hold +12.2 ps at SS and +6.4 ps at FF | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | after each path's own clock movement: setup +17.5 ps at SS, hold +13.8 ps at SS (released top +13.4 ps) and +4.3 ps at FF | `make m7-filled` |
-| tile views against flat timing | at most 10 ps optimistic | at most 6.8 ps optimistic (SS, TT and FF); up to 32.8 ps pessimistic on the scan turn (allowed 40 ps); setup at TT and FF, compared since release 1.1 on the development build, at most +3.3 ps optimistic | `make view-match` |
-| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +7.9 to -9.7 ps at SS, +5.3 to -6.2 at TT, +4.1 to -4.5 at FF, both modes | `make block-view-match` |
-| hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 within 0.72 ps (both levels, both modes, SS and FF) | `make handoff-sdc-check` |
-| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | `make check-block-lef` |
-| L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | `make l2-trial` |
-| throughput | at least 59.0 products a cycle | 60.87 | bench `test=workload` |
-| column-result latency | at most 30 cycles | 25 | every bench run |
-| skew, all tiles and the strip | at most 100 ps | 53.5 ps at SS, 20.4 ps at FF (10.8 ps in a tile, 3.9 ps between tile pins, strip 31.5 ps outside the array's arrivals) | `make measure-skew` |
-| clock insertion delay | planned about 500 ps at SS | mean 375 ps at SS, 242 ps at FF | `make measure-skew` |
-| hold buffers | under 8% of cell area | tile 5.32%, strip 7.04%, block 5.42% | `make measure-cells` |
-| SLVT share | at most 35% in tile and strip | tile 3.5%, strip 0.2% | `make measure-cells` |
-| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.30%, top 0.97% | sign-off |
-| tile utilization | 56% | 55.5% of the core at placement (2,234 um2 of 4,025.9), 61.0% in the final layout | flow placement log, sign-off cell area |
-| channels | at most 10 um | 5.67 um | `make measure-outline` |
-| outline | rectangle, tiles 4x4, strip on the west, fixed at freeze | 313.092 x 285.39 um (89,353 um2), tile 63.45 x 63.45 um, all 541 ports on the west edge | `make measure-outline`, sign-off goal |
-| free M7 tracks | one in three | 0 shapes on reserved tracks | `make measure-m7` |
-| neighbour nets | same track, at most channel + 4 um | all 4,648 pass (the four east-margin scan turns included), longest 5.77 um | `make measure-neighbours` |
-| LANES_PER_TILE | 4 planned, 2 to 4 | 4; the 2-lane variant passes the bench at 30.43 (goal 29.44) | `make variant-2` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 20 of 20, tile 29 of 30 and 17 of 20 | sign-off |
-| power, tile (TT, workload) | at most 5.85 mW | 6.419 mW, not met | sign-off |
-| power, block (TT, workload) | at most 99.0 mW | 108.78 mW (16 tiles 102.70, strip 6.08), not met | sign-off |
+| target | limit | release 1.2 | release 1.1 | source |
+| --- | --- | --- | --- | --- |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | PASS | sign-off |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | PASS | sign-off |
+| power, tile (TT, workload) | at most 5.85 mW | 5.640 mW | 6.419 mW | sign-off |
+| power, block (TT, workload) | at most 99.0 mW | 95.90 mW (16 tiles 90.23, strip 5.67) | 108.78 mW (102.70, 6.08) | sign-off |
+| clock mx_clk, tile | 1.111 ns at SS | setup +17.2 ps at SS, hold +9.2 ps at FF | +23.8, +6.4 | sign-off |
+| clock mx_clk, top | 1.111 ns at SS | setup +35.4 ps at SS, hold +5.3 ps at FF | +89.3, +6.2 | sign-off |
+| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +437.9 ps at SS, hold +11.1 ps at SS and +17.1 ps at FF; every path: setup +17.2 ps, hold +11.1 ps at SS and +5.3 ps at FF | neighbour hold +12.2 SS, +15.2 FF | `make measure-flat-timing` |
+| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | release run: setup +7.6 ps at SS, hold +5.7 ps at SS, hold -2.8 ps at FF, FAIL (open) | +17.5, +13.8, +4.3 | `make m7-filled` |
+| tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 5.7 ps optimistic (SS, TT and FF); up to 31.8 ps pessimistic on the scan turn (allowed 40 ps) | +6.8, -32.8 | `make view-match` |
+| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +12.4 to -13.7 ps at SS on `dr_data`, FAIL (open); +8.1 to -9.0 at TT, +6.2 to -6.4 at FF | +7.9 to -9.7 at SS | `make block-view-match` |
+| hand-off constraints against sign-off | worst slacks within 1 ps | 26 of 32 within 0.57 ps; the tile's three checks at FF 1.47 ps off in each mode, FAIL (open) | 32 of 32 within 0.72 ps | `make handoff-sdc-check` |
+| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | same | `make check-block-lef` |
+| L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | 1,631 of 1,631 | `make l2-trial` |
+| throughput | at least 59.0 products a cycle | 60.87 | 60.87 | bench `test=workload` |
+| column-result latency | at most 30 cycles | 25 | 25 | every bench run |
+| skew, all tiles and the strip | at most 100 ps | 64.5 ps at SS, 31.6 ps at FF (12.1 ps in a tile, 4.4 ps between tile pins, strip 40.4 ps outside the array's arrivals) | 53.5 SS, 20.4 FF | `make measure-skew` |
+| clock insertion delay | planned about 500 ps at SS | mean 405 ps at SS, 249 ps at FF | 375 SS, 242 FF | `make measure-skew` |
+| hold buffers | under 8% of cell area | tile 5.43%, strip 4.86%, block 5.40% | 5.32%, 7.04%, 5.42% | `make measure-cells` |
+| SLVT share | at most 35% in tile and strip | tile 2.3%, strip 0.3% | 3.5%, 0.2% | `make measure-cells` |
+| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.24%, top 0.85% (worst rail) | 0.30%, 0.97% | sign-off |
+| tile utilization | 56% | 55.7% of the core at global placement (2,240.8 um2 of 4,025.9), 59.9% in the final layout | 55.5% | flow placement log |
+| channels | at most 10 um | 5.67 um | 5.67 um | `make measure-outline` |
+| outline | rectangle, tiles 4x4, strip on the west, fixed at freeze | 313.092 x 285.39 um (89,353 um2), tile 63.45 x 63.45 um, all 541 ports on the west edge | same | `make measure-outline`, sign-off goal |
+| free M7 tracks | one in three | 0 shapes on reserved tracks | same | `make measure-m7` |
+| neighbour nets | same track, at most channel + 4 um | all 4,648 pass, longest 5.75 um | all 4,648, longest 5.77 um | `make measure-neighbours` |
+| LANES_PER_TILE | 4 planned, 2 to 4 | 4; the 2-lane variant passes the bench at 30.43 (goal 29.44) | same | `make variant-2` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 19 of 20, tile 29 of 30 and 17 of 20 | 100%; top 29/30 and 20/20, tile 29/30 and 17/20 | sign-off |
 
-Synthesis gives 14,693 cells a tile and 7,966 in the strip, 243,054 in the
-block. The final layouts hold 17,418 cells a tile and 12,923 at the top, with
-the clock trees, repair and hold cells. The plan estimated 28,000 a tile and
-17,000 in the strip (465,000 in all) at four lanes a tile; four is the
-largest legal value, so the planned size is corrected to these counts, and
-the limits hold the cell counts to twice the synthesized ones.
+Synthesis gives 14,810 cells a tile and 7,956 in the strip. The final layouts
+hold 17,199 cells a tile and 12,430 at the top, with the clock trees, repair and
+hold cells (release 1.1: 14,693 and 7,966; 17,418 and 12,923). The plan
+estimated 28,000 a tile and 17,000 in the strip at four lanes a tile; four is
+the largest legal value, so the planned size is corrected to these counts,
+and the limits hold the cell counts to twice the synthesized ones.
 
 ## Release 1.1
 
@@ -125,58 +128,98 @@ configuration and [frozen] table, its bench cases and mutants, every project
 check on its layout and its hand-off, signed off by one `make signoff` from a
 clean checkout and `signoff run --release` on the tile, the released top and
 the ECO (runs/release.rst); that change folded into the RTL and the
-testbench, which equal the locked ones.
+testbench, which equal the locked ones; the power revision, with its
+breakdown of both levels by unit and class, the fixes judged on the flow's
+estimate before detailed routing, a one-reviewer design review of the
+register and clock changes (doc/design_review.rst, P1 to P3) and both power
+goals met with SIGNOFF PASS at both levels in release 1.2's run
+(runs/power_recovery.rst, runs/release.rst).
 
 Open and known limits:
-- The power goals (5.85 mW for the tile, 99.0 mW for the block) are not met
-  by the current layouts, which are release 1.1's; both stand in
-  signoff/pending with their figures.
+- Release 1.2 is not signed off. Its run (954dc7f) missed three project
+  checks, which stand in signoff/pending:
+  - S1, hold at FF with every reserved M7 track filled: -2.8 ps on a strip
+    path of the op port, which loses 2.8 ps of coupling and 5.9 ps of clock
+    movement against the 6 ps that the top's hold repair kept. Repairing hold
+    to 10 ps was tried (5e4622f) and on a development build left another
+    strip path at -6.1 ps (-0.9 ps before its clock movement), so it was
+    taken back (d82a837).
+  - The block's Liberty views read `dr_data`'s output hold 12.4 ps optimistic
+    at SS (margin 10 ps), since an output driven by its register's inverter
+    alone follows the load that each extraction gives the pin. Buffering the
+    outputs again, as release 1.1 did, was tried in the same commit and still
+    read 10.9 ps optimistic, and was taken back with it.
+  - The tile's hand-off constraints give three of its worst slacks at FF
+    1.47 ps away from sign-off's, against a margin of 1 ps, in both modes.
+    Their reference flip-flop lies within 0.1 ps of the mean arrival that the
+    hand-off session computes at SS, TT and FF, so the 1.47 ps lies between
+    that mean and the arrival that sign-off counts the budgets from at FF.
+    The cause was not traced; this is open.
+  - `signoff run --release` passed on the tile; on the top a first release run was ended by a kill signal after 586 s while other runs shared the machine, and a second one alone passed.
 - Sign-off's DRC of the top runs on 186 of the die's 928 windows of 10 um, at
   a release too. The other windows are covered only by the router's own
   check of every wire, which is clean.
-- One mutant of the top's draw survives, in the column maximum of tile
-  (0, 3): `fp32_key(x) >= fp32_key(y)` stuck at 0, which returns y for x. In
-  a north-row tile the compare sees `column_in_q` and `pair_max_q`. The
-  tile's north link is tied low, so in a cycle with `max_start` high
-  `column_in` takes `pair_max`, and the gate that `max_start` opens loads
-  `pair_max_q` from `pair_max` at the same edge. `column_max_q` loads only on
-  the maximum beat, the cycle after `max_start`, so whenever the result is
-  kept the two inputs are one value and x and y give the same result (a NaN
-  gives the canonical NaN either way). This holds for all four north-row
-  tiles in every cycle. In rows 1 to 3 the first input is the maximum from
-  the north, and mutants of the same compare are caught there (draw 21,
-  tile (1, 2)).
+- Two mutants of the top's draw survive:
+  - 2, in the column maximum of tile (0, 3): `fp32_key(x) >= fp32_key(y)`
+    stuck at 0, which returns y for x. In a north-row tile the compare sees
+    `column_in_q` and `pair_max_q`. The tile's north link is tied low, so in
+    a cycle with `max_start` high `column_in` takes `pair_max`, and both
+    registers load it at the same edge. `column_max_q` loads only on the
+    maximum beat, the cycle after `max_start`, so whenever the result is kept
+    the two inputs are one value and x and y give the same result (a NaN
+    gives the canonical NaN either way). In rows 1 to 3 the first input is
+    the maximum from the north, and mutants of the same compare are caught
+    there.
+  - 109, `e2_operand` stuck at 1 in `e2_operand && e2_last` in lane (0, 0)
+    of tile (0, 0), which starts a merge on the last flag alone. The strip
+    sets the last flag only on an operand (`head_last = head_operand &
+    op_type[1]`), and the control word is cleared while reset is low, so
+    `e2_last` without `e2_operand` arises only in the first cycles of a
+    reset, when the operand flags are cleared and the beat fields are not.
+    There `m2_merge_first` is held clear by the reset, and the operand
+    selects that the term also drives are loaded again in every cycle and
+    read only by a later operand or merge. Reset lasts at least 16 cycles,
+    so the term is never seen.
 - Four mutants of the tile's draw survive, each shown unreachable from the
-  block's ports:
-  - 26, a constant bit of the lane adder's leading-zero count: it differs only
+  block's ports (release 1.1's draw had the same four as 26, 92, 105, 109):
+  - 27, a constant bit of the lane adder's leading-zero count: it differs only
     when bits 42 to 1 of the sum are all zero. A zero sum takes the special
     branch, and a sum of exactly 1 cannot arise, since an odd sum needs an
     alignment of 18 or more, which leaves the larger operand at least 2^41
     (shown by a SAT proof on a scratch copy of the adder, not kept in the
     project).
-  - 92, the reset of lane (0, 0)'s `m2_merge_first`: with it lost, the first
+  - 93, the reset of lane (0, 0)'s `m2_merge_first`: with it lost, the first
     edge of a reset can set the bit, which the second edge clears; its only
     effect is one extra load of first-stage registers that no later stage
     reads. Reset lasts at least 16 cycles.
-  - 105, the running adder's output gate held open: the output register
+  - 106, the running adder's output gate held open: the output register
     then loads in every cycle, but with the same value in every cycle where
     its valid bit is set, and `col_out` is read only in such cycles.
-  - 109, `link_out_q` stuck at 1: the register has no reset and loads 1 at
+  - 111, `link_out_q` stuck at 1: the register has no reset and loads 1 at
     every edge, so it differs only before the first edge.
+  Sign-off set one more aside (6, a clock gate's test enable stuck at 1) and
+  proved three equivalent, among them `|sel_line[SEL_DELAY-2:0]` stuck at 1 in
+  the new selection-line gate.
 - The project's constraints take the port budgets from the sign-off
   command's `at_mean_arrival` by absolute path. The hand-off carries
   constraints that name the reference flip-flop instead and source nothing.
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
-  check passes (32.6 ps at the top, limit 60 ps).
+  check passes (37.9 ps at the top and 38.4 ps in the tile at TT, limit 60 ps).
 - The lock check reads N/A in a checkout that has no locked folder beside it;
   the release checkout had it and passed.
-- The block's Liberty views are written from the layout tool's extraction.
-  Against flat timing with sign-off's parasitics they read up to 7.9 ps
-  optimistic and 9.7 ps pessimistic, most of it from the two extractions.
-  The views' own session reports +2.1 ps of hold at FF because it reads no
-  driving cell and picks its reference flip-flop before its parasitics. The
-  Liberty arcs do not depend on that (runs/handoff_checks.rst).
+- The tile's and the block's Liberty views are written from the layout
+  tool's extraction, and their differences from flat timing with sign-off's
+  parasitics come mostly from the two extractions (the tile views read at most 5.7 ps optimistic and 31.8 ps pessimistic). A weak driver on
+  a pin makes that difference follow the pin's load, so the tile's output
+  inverters have drive 3 (drive 1 read 10.3 ps optimistic, over the 10 ps
+  margin, in a development build).
+- The bad-input runs of the project's checks (`measure-tests`,
+  `m7-filled-tests`, `check-block-lef-tests`, `view-match-tests`,
+  `block-view-match-tests`, `handoff-sdc-tests`, `l2-trial-tests`) last ran
+  on release 1.0.1's layouts; they were not repeated on release 1.2's.
+- The power figures rest on a simulation without cell delays, so glitch
+  power is not counted, by sign-off or by the flow's estimate.
 - The L2 routing trial runs the router's global step without capacity
   limits, since every M7 column over the block is full, and routes no chip
   net beside the reserved tracks.
@@ -214,7 +257,10 @@ of each file and the release. Other targets: `synth-tile`, `tile-final`,
 `bench-crosscheck`, `variant-2`, `reset-x`, `scan-shift`, `measure`,
 `measure-tests`, `m7-filled-tests`, `check-block-lef-tests`,
 `view-match-tests`, `block-view-match-tests`, `handoff-sdc-tests`,
-`l2-trial-tests`, `st-error-mutants`, `pictures`, `pictures-routed`.
+`l2-trial-tests`, `st-error-mutants`, `tile-activity`,
+`tile-power-estimate` (the flow's power estimate of a tile stage on the
+workload's activity), `power-breakdown` (sign-off's power by class and unit),
+`pictures`, `pictures-routed`.
 
 The project needs the installed tools listed in
 [tools/README.rst](tools/README.rst) (synthesis, place and route, the
