@@ -121,7 +121,8 @@ on it.
      - ``block-views``
      - ``check-block-lef``, ``l2-trial``
    * - ``mxu_ss.lib``, ``mxu_tt.lib``, ``mxu_ff.lib``
-     - the block's timing model at SS, TT and FF, for both modes
+     - the block's timing model at SS, TT and FF, for both modes, timed on
+       sign-off's extraction
      - ``block-views``
      - ``block-view-match``
    * - ``mxu_SS.spef``, ``mxu_TT.spef``, ``mxu_FF.spef``
@@ -129,9 +130,9 @@ on it.
      - the sign-off run of ``mxu``
      - sign-off of ``mxu``, the view matches, and at SS and FF the flat
        timing and the constraints check
-   * - ``mxu_func.sdc``, ``mxu_shift.sdc``
-     - the block's constraints in functional and shift mode, sourcing
-       nothing
+   * - ``mxu_func_ss.sdc``, ``mxu_func_tt.sdc``, ``mxu_func_ff.sdc``,
+       ``mxu_shift_ss.sdc``, ``mxu_shift_tt.sdc``, ``mxu_shift_ff.sdc``
+     - the block's constraints by mode and corner, sourcing nothing
      - ``handoff-sdc``
      - ``handoff-sdc-check``
    * - ``mxu_tile.gds``
@@ -155,9 +156,9 @@ on it.
      - the sign-off run of ``mxu_tile``
      - sign-off of ``mxu_tile``, the view matches, and at SS and FF the
        flat timing and the constraints check
-   * - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``
-     - the tile's constraints by mode, with the neighbour drivers that
-       sign-off adds to each, sourcing nothing
+   * - ``mxu_tile_func_ss.sdc`` and the other five in the same pattern
+     - the tile's constraints by mode and corner, with the neighbour
+       drivers that sign-off adds to each, sourcing nothing
      - ``handoff-sdc``
      - ``handoff-sdc-check``
    * - ``flat_timing_SS.rpt``, ``flat_timing_FF.rpt``
@@ -294,19 +295,21 @@ both modes.
 
 The hand-off constraints give every budget as a plain ``set_input_delay`` or
 ``set_output_delay`` against ``mx_clk``, with ``-reference_pin`` on the clock
-pin of one of the strip's flip-flops, and source nothing. In both modes that
-flip-flop is ``u_strip.u_drain_buffer.g_entry[6].g_segment[2].segment_q[14]``,
-the one nearest the mean clock arrival of the strip's flip-flops at SS, TT and
-FF together. The first lines of each file give its arrival and the mean
-(release 1.2's run):
+pin of one flip-flop, and source nothing. There is one file for each mode and
+corner, because the reference is the flip-flop nearest the mean clock arrival
+of the corner, as sign-off chooses it. Two flip-flops at the same mean can
+differ by a few ps in their early and late arrival, which the port slacks
+follow, and no single flip-flop of the tile stood within 1 ps of sign-off's
+choice at both SS and FF. The first lines of each file give the mean, and
+the early and late arrival of its reference (release 1.2's layout):
 
-====== ============================ ============================
-corner mean arrival, strip (ps)     reference flip-flop (ps)
-====== ============================ ============================
-SS     439.7                        439.6
-TT     321.3                        321.4
-FF     253.0                        252.9
-====== ============================ ============================
+====== ============================================= ======= ===============
+corner block reference flip-flop                     mean    early, late
+====== ============================================= ======= ===============
+SS     ``u_strip.u_drain_buffer.g_entry[8].g_segment[2].segment_q[22]``  439.7   405.5, 473.9
+TT     ``u_strip.u_op_port.head_data[218]``          321.3   298.3, 344.2
+FF     ``u_strip.u_drain_buffer.g_entry[6].g_segment[2].segment_q[55]``  253.0   234.3, 271.8
+====== ============================================= ======= ===============
 
 A timer that takes no reference pin can count the budgets from the edge at
 the ``mx_clk`` pin instead. The arrival L of the corner is then added to every
@@ -318,10 +321,9 @@ sign-off command and are not handed over.
 with the hand-off netlist, sign-off's parasitics and, for the top, the tile's
 Liberty view. It compares the worst setup and hold slack, to registers and to
 outputs, with sign-off's at SS and FF in both modes, for the block and for the
-tile. In release 1.2's run the block's 16 agree within 0.28 ps and the tile's
-at SS within 0.57 ps, but three of the tile's at FF, in each mode, differ by
-1.47 ps against the check's margin of 1 ps, so the tile's hand-off
-constraints read its output and input paths 1.5 ps off at FF. This is open.
+tile. On release 1.2's layouts all 32 agree within 0.05 ps. With one file a
+mode, whose reference stood nearest the mean at all three corners together,
+three of the tile's slacks at FF differed by 1.47 ps.
 A copy with the ``op_ready`` budget 20 ps larger fails the check.
 
 The kit's clock-gate cells give their clock arcs the condition

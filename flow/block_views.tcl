@@ -14,11 +14,25 @@ set stem [file rootname $::env(VIEW_LIB)]
 file mkdir [file dirname $::env(VIEW_LIB)]
 
 # parasitics of the routed top
-# As for the tile, the extraction is written out and read back behind the constraints, which set
-# loads.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stem.spef
+# The views are timed on sign-off's extraction, which the hand-off carries beside them. On the layout
+# tool's own extraction, the view read dr_data's output hold 12.4 ps optimistic at SS against the flat
+# block in release 1.2's run. The parasitics are read before the constraints, so that the port
+# budgets take their reference register as sign-off's sessions do, and again behind them, because
+# the constraints set loads.
+proc read_parasitics { file } {
+  set in [open $file]
+  while { [gets $in line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider] } {}
+  close $in
+  if { ![info exists divider] || $divider ne "/" } {
+    error "views: $file does not divide its names by /"
+  }
+  read_spef $file
+}
+
+if { ![file readable $::env(VIEW_SPEF)] } {
+  error "views: no parasitics at $::env(VIEW_SPEF)"
+}
+read_parasitics $::env(VIEW_SPEF)
 
 # functional constraints without the core's driving cell
 # The constraints drive every input, mx_clk included, by the core's BUFx4 cell. The view leaves the
@@ -36,7 +50,7 @@ puts "views: [expr { [llength $lines] - [llength $kept] }] set_driving_cell line
 set ::clock_tree_built 1
 read_sdc ${stem}_constraints.sdc
 set_propagated_clock [all_clocks]
-read_spef $stem.spef
+read_parasitics $::env(VIEW_SPEF)
 
 write_timing_model -library_name [file tail $stem] -cell_name mxu $::env(VIEW_LIB)
 

@@ -9,14 +9,12 @@ BLOCK_MATCH_JOBS ?= 3
 # worst slack of every port and check, and the tables are compared. A flat session takes six to ten
 # minutes at 4 threads, so three run side by side; the whole check then takes about 12 minutes.
 #
-# The view is written from the layout tool's extraction, the flat timing reads sign-off's. On the
-# port paths the two extractions alone move the flat slacks at SS by -9.5 to +8.1 ps, while the view
-# against the flat block on the layout tool's own parasitics stays within -3.9 and +0.6 ps. A view
-# that reads optimistic can hide a violation at the core's ports, so that side is held to 10 ps
-# (0.9 % of the period, as for the tile's views), against +7.9 ps measured (output_min of
-# dr_data[60] at SS). The pessimistic side only costs the core slack, and is allowed 15 ps for the
-# extraction and the model's own -3.9 ps together, against -9.7 ps measured (output_max of
-# dr_data[246] at SS).
+# The view and the flat timing read the same parasitics, sign-off's. While the view was written from
+# the layout tool's own extraction, the two extractions alone moved the flat slacks at SS by -9.5 to
+# +8.1 ps, and release 1.2's run read dr_data's output hold 12.4 ps optimistic. A view that reads
+# optimistic can hide a violation at the core's ports, so that side is held to 10 ps (0.9 % of the
+# period, as for the tile's views). The pessimistic side only costs the core slack, and is allowed
+# 15 ps. Views from sign-off's parasitics of release 1.2's layout read +3.2 and -5.6 ps at most.
 BLOCK_MATCH_MARGIN_PS ?= 10
 BLOCK_MATCH_PESSIMISM_PS ?= 15
 

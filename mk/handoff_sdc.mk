@@ -19,23 +19,28 @@ sdc_netlist.mxu_tile := build/tile/final/mxu_tile.v
 sdc_signoff.mxu ?= build/signoff/mxu
 sdc_signoff.mxu_tile := build/signoff/mxu_tile
 
-HANDOFF_SDC_FILES := $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(HANDOFF_SDC)/$(level)_$(mode).sdc))
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(HANDOFF_SDC)/$(level)_$(mode)_$(call lower_corner,$(corner)).sdc)))
 
+# one file a level, mode and corner, each from a session of that corner alone
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1)_$(2).sdc: $$(sdc_sources.$(1)_$(2)) $$(sdc_def.$(1)) $$(sdc_signoff.$(1))/report.json scripts/handoff_sdc.tcl \
-		$(VIEWS_KIT_LIB)/done
+$(HANDOFF_SDC)/$(1)_$(2)_$(call lower_corner,$(3)).sdc: $$(sdc_sources.$(1)_$(2)) $$(sdc_def.$(1)) $$(sdc_signoff.$(1))/report.json \
+		scripts/handoff_sdc.tcl $(VIEWS_KIT_LIB)/done
 	@mkdir -p $(HANDOFF_SDC)
-	@SDC_LEVEL=$(1) SDC_LEFS="$$(sdc_lefs.$(1))" SDC_DEF=$$(sdc_def.$(1)) SDC_LIB_DIR=$(VIEWS_KIT_LIB) \
+	@SDC_LEVEL=$(1) SDC_CORNER=$(3) SDC_LEFS="$$(sdc_lefs.$(1))" SDC_DEF=$$(sdc_def.$(1)) SDC_LIB_DIR=$(VIEWS_KIT_LIB) \
 		SDC_MACRO_LIB=$$(sdc_macro_lib.$(1)) SDC_SPEF=$$(sdc_signoff.$(1))/parasitics/CORNER.spef \
 		SDC_FILES="$$(sdc_sources.$(1)_$(2))" SDC_OUT=$$@ \
-		openroad -exit -no_splash -threads $(HANDOFF_SDC_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$(1)_$(2).log 2>&1 \
-		|| { grep -E '^(FAIL|Error)' $(HANDOFF_SDC)/$(1)_$(2).log; rm -f $$@; exit 1; }
-	@grep -E '^(reference|wrote)' $(HANDOFF_SDC)/$(1)_$(2).log
+		openroad -exit -no_splash -threads $(HANDOFF_SDC_THREADS) scripts/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $$(@:.sdc=.log); rm -f $$@; exit 1; }
+	@grep -E '^(reference|wrote)' $$(@:.sdc=.log)
 endef
-$(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-tests
-handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff-sdc:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SDC_FILES)
 
 # each hand-off constraint file read in a plain timing session with the hand-off netlist, the tile's
 # view and sign-off's parasitics, at SS and FF: its worst slacks must equal sign-off's within 1 ps
@@ -50,8 +55,9 @@ HANDOFF_SDC_TABLES := $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(f
 	$(HANDOFF_SDC_CHECK)/$(level)_$(mode)_$(corner).txt)))
 
 define handoff_sdc_check_rule
-$(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3).txt: $(HANDOFF_SDC)/$(1)_$(2).sdc scripts/handoff_sdc_check.tcl $(VIEWS_KIT_LIB)/done
-	@$$(call sdc_check,$(1),$(2),$(3),$(HANDOFF_SDC)/$(1)_$(2).sdc,$$@)
+$(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3).txt: $(HANDOFF_SDC)/$(1)_$(2)_$(call lower_corner,$(3)).sdc scripts/handoff_sdc_check.tcl \
+		$(VIEWS_KIT_LIB)/done
+	@$$(call sdc_check,$(1),$(2),$(3),$(HANDOFF_SDC)/$(1)_$(2)_$(call lower_corner,$(3)).sdc,$$@)
 endef
 $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(foreach corner,SS FF,\
 	$(eval $(call handoff_sdc_check_rule,$(level),$(mode),$(corner))))))
@@ -60,7 +66,7 @@ sdc_tables_of = $(subst $(space),$(comma),$(filter $(HANDOFF_SDC_CHECK)/$(1)_f% 
 space := $(subst ,, )
 comma := ,
 
-handoff-sdc-check: $(HANDOFF_SDC_FILES)
+handoff-sdc-check: handoff-sdc
 	@rm -rf $(HANDOFF_SDC_CHECK)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SDC_TABLES)
 	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) \
@@ -69,10 +75,10 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES)
 		status=$$?; cat $(HANDOFF_SDC_CHECK)/compare.txt; exit $$status
 
 # a bad input: the top's constraints with the op_ready budget 20 ps tighter must fail at SS
-handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func.sdc
+handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func_ss.sdc
 	@mkdir -p $(HANDOFF_SDC)/bad
-	@sed '/\[get_ports op_ready\]/s/-max 610 /-max 630 /' $(HANDOFF_SDC)/mxu_func.sdc > $(HANDOFF_SDC)/bad/mxu_func.sdc
-	@if cmp -s $(HANDOFF_SDC)/mxu_func.sdc $(HANDOFF_SDC)/bad/mxu_func.sdc; then \
+	@sed '/\[get_ports op_ready\]/s/-max 610 /-max 630 /' $(HANDOFF_SDC)/mxu_func_ss.sdc > $(HANDOFF_SDC)/bad/mxu_func.sdc
+	@if cmp -s $(HANDOFF_SDC)/mxu_func_ss.sdc $(HANDOFF_SDC)/bad/mxu_func.sdc; then \
 		echo "MISS: the op_ready budget was not found to change"; exit 1; fi
 	@$(call sdc_check,mxu,func,SS,$(HANDOFF_SDC)/bad/mxu_func.sdc,$(HANDOFF_SDC)/bad/mxu_func_SS.txt)
 	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) $(sdc_signoff.mxu)/report.json=$(HANDOFF_SDC)/bad/mxu_func_SS.txt \

@@ -33,7 +33,7 @@ note "commit $(git rev-parse HEAD)$(git diff --quiet HEAD && echo '' || echo ' w
 
 # layouts
 step tile-layout make --no-print-directory tile-final tile-views NUM_CORES="$jobs"
-step top-layout make --no-print-directory top-final block-views NUM_CORES="$jobs"
+step top-layout make --no-print-directory top-final NUM_CORES="$jobs"
 
 # the sign-off command, tile first, since the top's run reads the tile's
 for level in mxu_tile mxu; do
@@ -45,6 +45,9 @@ for level in mxu_tile mxu; do
     note "FAIL  signoff-$level: the verdict is not SIGNOFF PASS"
   fi
 done
+
+# the block's views, which are timed on sign-off's parasitics
+step block-views make --no-print-directory block-views
 
 # the project's own checks on the final layouts
 for target in measure scan-shift reset-x-final m7-filled check-block-lef view-match block-view-match handoff-sdc-check l2-trial; do

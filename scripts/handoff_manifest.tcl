@@ -64,10 +64,10 @@ set origins {
   mxu_tile_SS.spef           signoff                {signoff_mxu_tile flat_SS view_match block_view_match handoff_sdc}
   mxu_tile_TT.spef           signoff                {signoff_mxu_tile view_match block_view_match}
   mxu_tile_FF.spef           signoff                {signoff_mxu_tile flat_FF view_match block_view_match handoff_sdc}
-  mxu_func.sdc               handoff-sdc            {handoff_sdc}
-  mxu_shift.sdc              handoff-sdc            {handoff_sdc}
-  mxu_tile_func.sdc          handoff-sdc            {handoff_sdc}
-  mxu_tile_shift.sdc         handoff-sdc            {handoff_sdc}
+  mxu_func_??.sdc            handoff-sdc            {handoff_sdc}
+  mxu_shift_??.sdc           handoff-sdc            {handoff_sdc}
+  mxu_tile_func_??.sdc       handoff-sdc            {handoff_sdc}
+  mxu_tile_shift_??.sdc      handoff-sdc            {handoff_sdc}
   flat_timing_SS.rpt         measure-flat-timing-SS {flat_SS}
   flat_timing_FF.rpt         measure-flat-timing-FF {flat_FF}
   m7_filled_report.txt       m7-filled              {m7_filled}
@@ -86,7 +86,7 @@ foreach file [lsort [glob -nocomplain -tails -directory $folder *]] {
   }
   set found 0
   foreach { pattern target checks } $origins {
-    if { $file eq $pattern } {
+    if { [string match $pattern $file] } {
       set found 1
       break
     }

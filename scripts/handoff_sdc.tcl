@@ -1,11 +1,13 @@
-# hand-off constraints of one level and mode, which source nothing
+# hand-off constraints of one level, mode and corner, which source nothing
 # The project's constraints take their port budgets from the sign-off helper's at_mean_arrival, which
-# only this machine has. This session loads the routed layout at SS, TT and FF, reads the
-# constraints once so that the helper picks the register nearest the mean clock arrival at all three
-# corners, and writes the constraints again with that register's clock pin as the reference of every
-# port budget.
+# only this machine has. The helper picks the register nearest the mean clock arrival afresh in each
+# corner's session, and a port's slack follows that register's early and late arrival, which differ
+# by a few ps between registers at the same mean. No one register stood within 1 ps of the helper's
+# choice at both SS and FF in the tile of release 1.2 (1.02 ps at best), so the hand-off carries one
+# file a corner. This session is laid out as sign-off's own, one corner alone, and writes the
+# constraints again with the helper's register as the reference of every port budget.
 set level $::env(SDC_LEVEL)
-set corners [expr { [info exists ::env(SDC_CORNERS)] ? $::env(SDC_CORNERS) : {SS TT FF} }]
+set corner $::env(SDC_CORNER)
 set failures 0
 
 proc give_up { message } {
@@ -25,20 +27,17 @@ foreach file [concat $::env(SDC_LEFS) $::env(SDC_DEF) $::env(SDC_FILES)] {
 }
 
 suppress_message STA 1212
-define_corners {*}$corners
-foreach corner $corners {
-  foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set found [lsort [glob -nocomplain $::env(SDC_LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]]
-      if { ![llength $found] } {
-        give_up "no $group $vt library at $corner in $::env(SDC_LIB_DIR)"
-      }
-      read_liberty -corner $corner [lindex $found 0]
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set found [lsort [glob -nocomplain $::env(SDC_LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]]
+    if { ![llength $found] } {
+      give_up "no $group $vt library at $corner in $::env(SDC_LIB_DIR)"
     }
+    read_liberty [lindex $found 0]
   }
-  if { [info exists ::env(SDC_MACRO_LIB)] && $::env(SDC_MACRO_LIB) ne "" } {
-    read_liberty -corner $corner [string map [list CORNER [string tolower $corner]] $::env(SDC_MACRO_LIB)]
-  }
+}
+if { [info exists ::env(SDC_MACRO_LIB)] && $::env(SDC_MACRO_LIB) ne "" } {
+  read_liberty [string map [list CORNER [string tolower $corner]] $::env(SDC_MACRO_LIB)]
 }
 
 # The layout is read, not the netlist alone, so that the helper knows the tiles as blocks and leaves
@@ -54,11 +53,9 @@ if { [ord::get_db_block] eq "NULL" || [[ord::get_db_block] getName] ne $level } 
 # parasitics, then the project's constraints with the clock tree built
 # The helper measures the arrivals when the constraints are read, so the parasitics come first, as in
 # sign-off's own sessions.
-foreach corner $corners {
-  set spef [string map [list CORNER $corner] $::env(SDC_SPEF)]
-  if { [catch { read_spef -corner $corner $spef } message] } {
-    give_up "parasitics $spef do not read: $message"
-  }
+set spef [string map [list CORNER $corner] $::env(SDC_SPEF)]
+if { [catch { read_spef $spef } message] } {
+  give_up "parasitics $spef do not read: $message"
 }
 set ::clock_tree_built 1
 foreach file $::env(SDC_FILES) {
@@ -75,20 +72,27 @@ if { [llength $chosen] != 1 } {
 lassign [split [lindex $chosen 0] ,] clock reference
 set reference_pin $::clock_arrival::chosen([lindex $chosen 0])
 lassign [::clock_arrival::measure $clock] name pins means
-set rising [::clock_arrival::at_vertex [lindex [$reference_pin vertices] 0] rise 1]
-set latencies {}
-foreach corner $corners {
-  set mean [sta::time_sta_ui [dict get $means $corner]]
-  set own [sta::time_sta_ui [dict get $rising $clock $corner]]
-  lappend latencies [format "%s mean %.1f ps, this register %.1f ps" $corner $mean $own]
+set vertex [lindex [$reference_pin vertices] 0]
+set mean [sta::time_sta_ui [dict get $means [lindex [dict keys $means] 0]]]
+set times {}
+foreach side {min max} {
+  dict for { key time } [::clock_arrival::edges $vertex rise $side] {
+    if { [lindex $key 0] eq $clock && [lindex $key 2] eq "rise" } {
+      lappend times [sta::time_sta_ui $time]
+    }
+  }
 }
-puts "reference $reference: [join $latencies {; }]"
+if { [llength $times] != 2 } {
+  give_up "the reference register $reference has no early and late rising arrival"
+}
+set latencies [format "%s mean %.1f ps, this register early %.1f ps and late %.1f ps" $corner $mean {*}$times]
+puts "reference $reference: $latencies"
 
 # the constraints again, each port budget against that register
 # Only the helper's own lines are rewritten; every other line is kept as it stands.
 set out [open $::env(SDC_OUT) w]
-puts $out "# $level constraints for [string map {{ } {, }} $::env(SDC_FILES)], port budgets against the clock pin below"
-puts $out "# clock arrival of the routed tree: [join $latencies {; }]"
+puts $out "# $level constraints at $corner for [string map {{ } {, }} $::env(SDC_FILES)], port budgets against the clock pin below"
+puts $out "# clock arrival of the routed tree: $latencies"
 set budgets 0
 foreach file $::env(SDC_FILES) {
   set in [open $file]
