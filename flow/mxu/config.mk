@@ -63,10 +63,12 @@ export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 # Hold is repaired 6 ps past zero at both corners. Two builds of one commit are identical, so the
 # margin covers what differs between the repair's timing and sign-off's: the extraction's via
 # resistances, and fast-corner hold read in a session that holds both corners. The last repair, on
-# the routed top, takes the same margin under a name of its own, because the flow drops
-# HOLD_SLACK_MARGIN before detailed routing.
+# the routed top, takes its margin under a name of its own, because the flow drops
+# HOLD_SLACK_MARGIN before detailed routing. That margin is 10 ps, since the L2 wires on the held
+# M7 tracks move the strip's clock pins by up to 6 ps at FF, and the registers fed over M7 get more
+# (flow/m7_hold_margin.tcl).
 export HOLD_SLACK_MARGIN = 6
-export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_HOLD_SLACK_MARGIN = 10
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
