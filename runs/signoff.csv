@@ -1,18 +1,18 @@
 name,figure,value
 mxu,bench_column_latency_cycles,25
 mxu,bench_products_per_cycle,60.87
-mxu,cell_area_um2,2354.2
+mxu,cell_area_um2,2427.03
 mxu,core_area_um2,89353.3
 mxu,die_area_um2,89353.3
 mxu,excepted_endpoints,0
 mxu,exceptions,2
-mxu,hold_slack_ns,0.005789
+mxu,hold_slack_ns,0.008962
 mxu,period_ns,1.111
-mxu,power_mw,96.0992
-mxu,setup_slack_ns,0.025862
-mxu,synth_cells,7966
+mxu,power_mw,95.9336
+mxu,setup_slack_ns,0.034855
+mxu,synth_cells,7956
 mxu,timed_endpoints,26796
-mxu,wire_length_um,170680
+mxu,wire_length_um,169823
 mxu_tile,bench_column_latency_cycles,25
 mxu_tile,bench_products_per_cycle,60.87
 mxu_tile,cell_area_um2,2412.2
