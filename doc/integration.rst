@@ -320,11 +320,17 @@ sign-off command and are not handed over.
 ``make handoff-sdc-check`` reads each hand-off file in a plain OpenSTA session
 with the hand-off netlist, sign-off's parasitics and, for the top, the tile's
 Liberty view. It compares the worst setup and hold slack, to registers and to
-outputs, with sign-off's at SS and FF in both modes, for the block and for the
-tile. On release 1.2's layouts all 32 agree within 0.05 ps. With one file a
-mode, whose reference stood nearest the mean at all three corners together,
-three of the tile's slacks at FF differed by 1.47 ps.
-A copy with the ``op_ready`` budget 20 ps larger fails the check.
+outputs, with sign-off's report at SS and FF in both modes, and the worst
+setup and hold slack at every endpoint (26,796 at the top, 10,678 in the
+tile) with the slacks that sign-off lists in its timing folder. On release
+1.2's layouts the 32 worst slacks agree within 0.05 ps and every endpoint
+within 0.01 ps. With one file a mode, whose reference stood nearest the mean
+at all three corners together, three of the tile's worst slacks at FF had
+differed by 1.47 ps.
+A copy with the ``op_ready`` budget 20 ps larger fails the check at the
+``op_ready`` endpoint (-20.00 ps). On release 1.2's layout ``op_ready`` no
+longer holds the top's worst output slack, so the comparison of worst slacks
+alone let that copy pass.
 
 The kit's clock-gate cells give their clock arcs the condition
 ENA + !ENA * SE. With ``scan_en`` held at 1, OpenSTA takes those arcs as

@@ -46,9 +46,10 @@ handoff-sdc:
 # view and sign-off's parasitics, at SS and FF: its worst slacks must equal sign-off's within 1 ps
 HANDOFF_SDC_MARGIN_PS ?= 1
 HANDOFF_SDC_CHECK := $(HANDOFF_SDC)/check
-sdc_check = mkdir -p $(dir $(5)) && CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(sdc_netlist.$(1)) \
+sdc_check = mkdir -p $(dir $(5))endpoints && CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(sdc_netlist.$(1)) \
 	CHECK_SPEF=$(sdc_signoff.$(1))/parasitics/$(3).spef CHECK_SDC="$(4)" CHECK_LIB_DIR=$(VIEWS_KIT_LIB) \
 	CHECK_MACRO_LIB=$(subst CORNER,$(call lower_corner,$(3)),$(sdc_macro_lib.$(1))) CHECK_TABLE=$(5) \
+	CHECK_ENDPOINTS=$(dir $(5))endpoints/$(notdir $(5)) \
 	sta -no_splash -threads $(HANDOFF_SDC_THREADS) -exit scripts/handoff_sdc_check.tcl > $(5:.txt=.log) 2>&1 \
 	|| { grep -E '^(FAIL|Error)' $(5:.txt=.log); exit 1; }
 HANDOFF_SDC_TABLES := $(foreach level,mxu mxu_tile,$(foreach mode,func shift,$(foreach corner,SS FF,\
@@ -72,9 +73,13 @@ handoff-sdc-check: handoff-sdc
 	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) \
 		$(sdc_signoff.mxu)/report.json=$(call sdc_tables_of,mxu) \
 		$(sdc_signoff.mxu_tile)/report.json=$(call sdc_tables_of,mxu_tile) > $(HANDOFF_SDC_CHECK)/compare.txt; \
-		status=$$?; cat $(HANDOFF_SDC_CHECK)/compare.txt; exit $$status
+		status=$$?; tclsh scripts/compare_handoff_endpoints.tcl $(HANDOFF_SDC_MARGIN_PS) \
+		$(sdc_signoff.mxu)=$(subst $(HANDOFF_SDC_CHECK)/,$(HANDOFF_SDC_CHECK)/endpoints/,$(call sdc_tables_of,mxu)) \
+		$(sdc_signoff.mxu_tile)=$(subst $(HANDOFF_SDC_CHECK)/,$(HANDOFF_SDC_CHECK)/endpoints/,$(call sdc_tables_of,mxu_tile)) \
+		>> $(HANDOFF_SDC_CHECK)/compare.txt || status=1; cat $(HANDOFF_SDC_CHECK)/compare.txt; exit $$status
 
-# a bad input: the top's constraints with the op_ready budget 20 ps tighter must fail at SS
+# a bad input: the top's constraints with the op_ready budget 20 ps tighter must fail at SS, in the
+# worst output slack where op_ready holds it, and at op_ready's own endpoint in any case
 handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func_ss.sdc
 	@mkdir -p $(HANDOFF_SDC)/bad
 	@sed '/\[get_ports op_ready\]/s/-max 610 /-max 630 /' $(HANDOFF_SDC)/mxu_func_ss.sdc > $(HANDOFF_SDC)/bad/mxu_func.sdc
@@ -84,4 +89,11 @@ handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func_ss.sdc
 	@tclsh scripts/compare_handoff_sdc.tcl $(HANDOFF_SDC_MARGIN_PS) $(sdc_signoff.mxu)/report.json=$(HANDOFF_SDC)/bad/mxu_func_SS.txt \
 		> $(HANDOFF_SDC)/bad/compare.txt; status=$$?; grep '^FAIL' $(HANDOFF_SDC)/bad/compare.txt | sed 's/^/  /'; \
 		if [ $$status -ne 0 ] && grep -q '^FAIL mxu output_setup/func/SS' $(HANDOFF_SDC)/bad/compare.txt; \
-		then echo "caught the changed op_ready budget"; else echo "MISS: the changed op_ready budget passes"; exit 1; fi
+		then echo "caught the changed op_ready budget in the worst output slack"; \
+		else echo "not seen in the worst output slack, which op_ready does not hold"; fi
+	@tclsh scripts/compare_handoff_endpoints.tcl $(HANDOFF_SDC_MARGIN_PS) \
+		$(sdc_signoff.mxu)=$(HANDOFF_SDC)/bad/endpoints/mxu_func_SS.txt > $(HANDOFF_SDC)/bad/endpoints.txt; \
+		status=$$?; grep '^FAIL' $(HANDOFF_SDC)/bad/endpoints.txt | sed 's/^/  /'; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL mxu_func_SS: 1 endpoints differ .* at max op_ready$$' $(HANDOFF_SDC)/bad/endpoints.txt; \
+		then echo "caught the changed op_ready budget at its endpoint"; \
+		else echo "MISS: the changed op_ready budget passes the endpoint comparison"; exit 1; fi

@@ -93,3 +93,18 @@ set out [open $::env(CHECK_TABLE) w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
+
+# worst slack at every endpoint, registers and output ports, in ps
+if { [info exists ::env(CHECK_ENDPOINTS)] && $::env(CHECK_ENDPOINTS) ne "" } {
+  set out [open $::env(CHECK_ENDPOINTS) w]
+  set count 0
+  foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+      puts $out [format "%s %s %.3f" $side [get_full_name [get_property $end endpoint]] \
+        [sta::time_sta_ui [$end slack]]]
+      incr count
+    }
+  }
+  close $out
+  puts "$count endpoint slacks in $::env(CHECK_ENDPOINTS)"
+}
