@@ -119,12 +119,15 @@ whether the covering test or run exists and passes on the current design.
        extracted and timed a second time with a wire on every reserved M7
        track, its coupling doubled for setup and dropped for hold, each path
        less the movement of its own clock pins (specification, Reserved M7
-       tracks).
+       tracks). The last hold repair of the top works to 10 ps, with more
+       for registers fed over M7 (specification, Clocking).
      - the routed top's M7 check (no clock net has an M7 shape), and
        ``make m7-filled``: flat setup at SS and hold at SS and FF with
        filled tracks
-     - passes: setup +17.5 ps at SS, hold +13.4 ps at SS and +4.3 ps at FF,
-       each after its clock movement (runs, m7_filled.rst)
+     - passes in release 1.2's final run: setup +7.6 ps at SS, hold +13.8 ps
+       at SS and +3.0 ps at FF, each after its clock movement; the first run
+       of release 1.2 read -2.8 ps at FF (runs, m7_filled.rst and
+       release_1_2_checks.rst)
    * - S2
      - An accumulator at 2^-126 plus the product 2^-80 x -2^-80 gives an
        exact sum just below 2^-126 that rounds up to 2^-126 with generator

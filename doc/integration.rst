@@ -9,16 +9,14 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.1 (commit cbbe4d0), and its hand-off is built from
-its own commit by ``make signoff`` there, into ``build/eco/handoff``.
-Release 1.2, the power revision, is not signed off yet: its run (commit
-954dc7f) gave SIGNOFF PASS at both levels with the power goals met and missed
-three of the project's checks (section Known limits and open items). These
-notes give release 1.2's figures from that run. What changes for the core
-against release 1.1:
+The current release is 1.2 (commit 4abc060), the power revision, and its
+hand-off is built from its own commit by ``make signoff`` there, into
+``build/handoff``. Release 1.1 (commit cbbe4d0) builds its hand-off into
+``build/eco/handoff`` from its own commit. These notes give release 1.2's
+figures from its final run. What changes for the core against release 1.1:
 
-* Power at TT on the workload run is 95.90 mW for the block, against
-  108.78 mW in release 1.1 (5.640 mW a tile, 5.67 mW in the strip).
+* Power at TT on the workload run is 95.93 mW for the block, against
+  108.78 mW in release 1.1 (5.640 mW a tile, 5.70 mW in the strip).
 * The behaviour that release 1.1 added as an ECO, ``st_error`` set by an
   operand marked first while a product is open, is built from the RTL.
   Nothing else changes at the ports.
@@ -196,24 +194,24 @@ their netlists and parasitics.
      - PASS
    * - setup at SS, functional
      - +17.2 ps
-     - +35.4 ps
+     - +34.9 ps
      - +17.2 ps
    * - hold at SS, functional
      - +25.1 ps
-     - +16.2 ps
-     - +11.1 ps
+     - +20.5 ps
+     - +15.3 ps
    * - hold at FF, functional
      - +9.2 ps
-     - +5.3 ps
-     - +5.3 ps
+     - +9.0 ps
+     - +9.0 ps
    * - setup at SS, shift
      - +8,906 ps
      - +6,424 ps
      - not timed
 
 On the 48 neighbour pairs alone (tile to tile, strip to tile, tile to strip
-and the scan turns) the flat timing gives +437.9 ps of setup at SS, +11.1 ps
-of hold at SS and +17.1 ps of hold at FF. The top's worst setup path runs from
+and the scan turns) the flat timing gives +437.5 ps of setup at SS, +15.3 ps
+of hold at SS and +19.1 ps of hold at FF. The top's worst setup path runs from
 ``scan_in[2]`` at its 500 ps input budget into tile (2, 0)'s ``scan_in_e``,
 whose hold padding inside the tile counts as setup time in the tile's view.
 
@@ -306,9 +304,9 @@ the early and late arrival of its reference (release 1.2's layout):
 ====== ============================================= ======= ===============
 corner block reference flip-flop                     mean    early, late
 ====== ============================================= ======= ===============
-SS     ``u_strip.u_drain_buffer.g_entry[8].g_segment[2].segment_q[22]``  439.7   405.5, 473.9
-TT     ``u_strip.u_op_port.head_data[218]``          321.3   298.3, 344.2
-FF     ``u_strip.u_drain_buffer.g_entry[6].g_segment[2].segment_q[55]``  253.0   234.3, 271.8
+SS     ``u_strip.u_drain_buffer.g_entry[0].g_segment[1].segment_q[14]``  439.8   405.2, 474.5
+TT     ``u_strip.u_op_port.head_data[253]``          321.4   299.0, 343.7
+FF     ``u_strip.u_op_port.head_data[199]``          253.1   235.6, 270.6
 ====== ============================================= ======= ===============
 
 A timer that takes no reference pin can count the budgets from the edge at
@@ -455,9 +453,9 @@ section Reserved M7 tracks). The coupling to these wires counts twice for
 setup and not at all for hold. Each of the 2,000 worst paths of a check then
 loses the largest movement of its own clock pins under the wires, and the
 paths beyond them lose twice the largest movement of any clock pin. Port paths
-are included, with their budgets held fixed. In release 1.2's run the wires
-add 3,198.8 fF of coupling to 3,592 data nets and 39.5 fF to 143 clock nets of
-the top, and 111.9 fF to 1,994 data nets and 6.6 fF to 54 clock nets of the
+are included, with their budgets held fixed. In release 1.2's final run the
+wires add 3,196.5 fF of coupling to 3,646 data nets and 39.6 fF to 142 clock
+nets of the top, and 111.9 fF to 1,994 data nets and 6.6 fF to 54 clock nets of the
 tile.
 
 .. list-table::
@@ -476,28 +474,27 @@ tile.
        ``u_tile_3_1``
      - pass
    * - hold at SS
-     - +12.7 ps
-     - +12.3 ps
-     - +5.7 ps (+12.3 ps less 6.7 ps), from ``u_tile_3_0``'s drain output
+     - +16.5 ps
+     - +19.3 ps
+     - +13.8 ps (+19.3 ps less 5.5 ps), from ``u_tile_1_0``'s drain output
        to the strip's drain buffer
      - pass
    * - hold at FF
-     - +5.7 ps
-     - +2.9 ps
-     - -2.8 ps (+3.1 ps less 5.9 ps), between two registers of the strip's
-       op port
-     - fail
+     - +9.2 ps
+     - +8.8 ps
+     - +3.0 ps (+10.5 ps less 7.5 ps), between two registers of the
+       strip's S1 stage
+     - pass
 
-The paths beyond the 2,000 listed keep +24.9 ps of setup at SS, +18.0 ps of
-hold at SS and +3.5 ps of hold at FF. Port paths take their budgets from the
+The paths beyond the 2,000 listed keep +24.9 ps of setup at SS, +19.1 ps of
+hold at SS and +3.7 ps of hold at FF. Port paths take their budgets from the
 strip's register nearest the strip's mean clock arrival, as sign-off does. The
 clock movement is a bound, and it is pessimistic where the launch and capture
 clocks share part of the tree, since one L2 wire cannot be in two states under
-one clock edge. Release 1.2's run missed hold at FF because the top's hold
-repair kept 6 ps, less than the 2.8 ps of coupling and 5.9 ps of clock
-movement that the filled tracks take from a strip path. A repair to 10 ps was
-tried and left another strip path at -6.1 ps on a development build, so it
-was taken back and this is open.
+one clock edge. Release 1.2's first run missed hold at FF (-2.8 ps) on a
+scan link whose net runs 112 um on M7, because the top's hold repair kept
+6 ps. The last repair of the top now works to 10 ps, and further for the
+registers fed over M7 (Mortar-MXU specification, section Clocking).
 
 ``make l2-trial`` routes a wire on every reserved track over the block's
 abstract alone. It places ``mxu.lef`` in a die 2.304 um larger on every side,
@@ -595,10 +592,11 @@ view, and views written in shift mode differed only in their names. The check
 therefore times the functional view against the flat block in both modes.
 
 The views may read at most 10 ps optimistic (view slack above flat slack) and
-at most 15 ps pessimistic. Most of the difference comes from the two
-extractions: against the flat block on the layout tool's own parasitics the
-SS view reads within -3.9 and +0.6 ps, while the two extractions alone move
-the flat port slacks by -9.5 to +8.1 ps. Release 1.2's run gave:
+at most 15 ps pessimistic. They are written from sign-off's parasitics, the
+ones that the hand-off carries, after the top's sign-off run. Written from the
+layout tool's own extraction, as up to release 1.2's first run, they read
+12.4 ps optimistic at SS on ``dr_data[61]``, because the two extractions alone
+moved the flat port slacks by -9.5 to +8.1 ps. Release 1.2's final run gave:
 
 .. list-table::
    :header-rows: 1
@@ -609,46 +607,42 @@ the flat port slacks by -9.5 to +8.1 ps. Release 1.2's run gave:
      - most pessimistic
      - verdict
    * - SS
-     - +12.4 ps, earliest clock to ``dr_data[61]``
-     - -13.7 ps, latest clock to ``dr_data[61]``
-     - fail
+     - +3.2 ps, earliest clock to ``scan_out[3]``
+     - -5.6 ps, setup of ``op_valid``
+     - pass
    * - TT
-     - +8.1 ps, earliest clock to ``dr_data[61]``
-     - -9.0 ps, latest clock to ``dr_data[61]``
+     - +2.0 ps, earliest clock to ``scan_out[2]``
+     - -3.1 ps, setup of ``op_valid``
      - pass
    * - FF
-     - +6.2 ps, hold at ``scan_in[3]``
-     - -6.4 ps, latest clock to ``dr_data[61]``
+     - +1.3 ps, hold at ``scan_in[2]``
+     - -2.4 ps, setup of ``op_valid``
      - pass
 
-That run's top had no output buffers, so each output was driven by its
-register's inverter alone, whose delay follows the load that each extraction
-gives the pin. Release 1.1, with output buffers, read +7.9 and -9.7 ps at SS.
-Output buffers again were tried and read 10.9 ps optimistic on a development
-build, so they were taken back and this is open.
+The top's outputs have no buffers, so each is driven by its register's
+inverter alone, whose delay follows the load that the extraction gives the
+pin; the views and the flat timing now read the same extraction.
 
 Shift mode gives the same figures at each corner. A view with one arc moved by
 20 ps, the FF view given as the SS one, a view with a port missing and one
 with a port's arcs removed each fail the check.
 
-In release 1.1 the views' own session, in ``build/top/views``, reported a
-worst hold slack of +2.1 ps at FF, against sign-off's +6.1 ps (release 1.2's
-run: +3.6 ps against +5.3 ps). That figure is of the session, not
-of the view. The session reads no driving cell, which costs 2.1 ps on the
-worst input path, and it picks its reference flip-flop for the port budgets
-before it reads its parasitics, so that flip-flop lies 3.2 ps early against
-the mean. Its own extraction gives 1.2 ps back. The Liberty arcs do not
-depend on the budgets, and the comparison above times the views themselves.
+The views' own session, in ``build/top/views``, reports a worst hold slack of
++7.3 ps at FF in release 1.2's final run, against sign-off's +9.0 ps (release
+1.1: +2.1 ps against +6.1 ps). That figure is of the session, not of the
+view. The session reads no driving cell, which cost 2.1 ps on the worst input
+path in release 1.1. Since release 1.2's final run it reads sign-off's
+parasitics before its constraints, so its reference flip-flop for the port
+budgets is picked as in sign-off's sessions. The Liberty arcs do not depend on
+the budgets, and the comparison above times the views themselves.
 
 Known limits and open items
 ---------------------------
 
-Release 1.1 is signed off and is the current release. Release 1.2's run gave
-SIGNOFF PASS at both levels with the power goals met, and missed three of the
-project's own checks, so release 1.2 is not signed off: timing with the
-reserved M7 tracks filled, the block's Liberty views at SS and the tile's
-hand-off constraints at FF. The release record in the project's runs gives
-the verdict lines of each release build.
+Release 1.2 is signed off and is the current release: one ``make signoff``
+from a clean checkout of 4abc060 passed every step, and ``signoff run
+--release`` passed on both levels. The release record in the project's runs
+gives the verdict lines of each release build.
 
 .. list-table::
    :header-rows: 1
@@ -657,24 +651,25 @@ the verdict lines of each release build.
    * - item
      - status
    * - timing with the reserved M7 tracks filled
-     - Release 1.2's run: hold at FF -2.8 ps on a strip path, open. The
-       bound on the clock movement is pessimistic where launch and capture
-       share part of the tree.
+     - Passes in release 1.2's final run (hold at FF +3.0 ps after the clock
+       movement); the first run read -2.8 ps. The bound on the clock
+       movement is pessimistic where launch and capture share part of the
+       tree.
    * - L2 wires over the block
      - All 1,631 reserved tracks route in detail over the abstract. The trial
        routes no chip net beside them, does not take the wires up to M8, and
        runs the global step without capacity limits.
    * - block Liberty views
-     - Release 1.2's run: 12.4 ps optimistic at SS on ``dr_data``, over the
-       10 ps allowed, open; within the margins at TT and FF. Most of the
-       difference comes from the two extractions.
+     - Written from sign-off's parasitics; at most 3.2 ps optimistic and
+       5.6 ps pessimistic in release 1.2's final run.
    * - tile Liberty views
      - The views read up to 31.8 ps pessimistic on the four scan turns, within
        the 40 ps allowed.
    * - constraints
-     - The hand-off files name their reference flip-flop and source nothing.
-       The tile's read three worst slacks at FF 1.47 ps from sign-off's,
-       against the check's 1 ps; the cause was not traced.
+     - The hand-off files name their reference flip-flop, one file a mode
+       and corner, and source nothing. Every endpoint's slack matches
+       sign-off's within 0.01 ps; that comparison (94ddf6c) is newer than
+       the release commit and was run on its layouts.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
        their condition.
    * - parasitics
@@ -700,5 +695,7 @@ the verdict lines of each release build.
        a workload run without cell delays, so glitch power is left out. No
        dynamic drop or electromigration analysis was run.
    * - hold margin
-     - The top's hold repair works to 6 ps past zero, and in release 1.2's
-       run its worst hold at FF at sign-off was +5.3 ps.
+     - The top's last hold repair works to 10 ps past zero, with up to 16 ps
+       more for registers fed over M7, and in release 1.2's final run its
+       worst hold at FF at sign-off was +9.0 ps. The strip's hold cells take
+       7.57% of its cell area, against the limit of 8%.

@@ -515,12 +515,22 @@ port budgets, which take the 20 ps between tile clock pins, the strip's
 50 ps and the derate on the unshared clock path (about 22 ps at FF, 27 ps
 from the root), because the neighbour nets leave the top no room for cells.
 
-The top's hold repair works to 6 ps past zero at SS and FF. Two builds of the
-top from one commit give the same database, so the margin has no build-to-build
-spread to cover. It covers the difference between the repair's own timing and
-sign-off's, which extracts with other via resistances and times the fast
-corner in a session of its own (0.2 ps on the last build, and up to 6 ps of
-fast-corner hold in a session that holds both corners). The strip's clock
+The top's hold repair works to 6 ps past zero at SS and FF up to global
+routing. Two builds of the top from one commit give the same database, so the
+margin has no build-to-build spread to cover. It covers the difference between
+the repair's own timing and sign-off's, which extracts with other via
+resistances and times the fast corner in a session of its own (0.2 ps on the
+last build, and up to 6 ps of fast-corner hold in a session that holds both
+corners).
+
+The last repair, on the routed top, works to 10 ps, and further for the
+registers fed over M7. The chip's L2 wires on the reserved M7 tracks can
+switch with the strip's signals, which takes their coupling away for hold.
+That moves the strip's clock pins by up to 6 ps at FF, and a net with a long
+M7 run loses more: 11 ps on one scan link of 112 um in release 1.2's first
+run. Every register whose data or scan input lies on a net with at least
+5 um of M7 therefore gets 0.2 ps of hold uncertainty for each um of M7 on
+that net, up to 16 ps more, in that repair alone. The strip's clock
 offset against the array follows the tile's insertion delay in its view, so it
 moves only when the tile is rebuilt with other content.
 

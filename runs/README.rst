@@ -197,3 +197,47 @@ markers that stock blocks also show.
      - 0
      - 2,336.3 (flow)
      - release.rst
+   * - hand-off constraints one file a corner, block views on sign-off's parasitics, on release 1.2's first layouts
+     - 08460b5
+     - top, tile
+     - views and hand-off checks only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release_1_2_checks.rst
+   * - top with the M7 hold margin, development build
+     - e075831
+     - top
+     - GDS; m7-filled passes (hold at FF +3.0 ps after clock movement)
+     - +34.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,427.0
+     - release_1_2_checks.rst
+   * - clean clone, ``make signoff`` stopped at the top's record, then ``--record``
+     - cea83f6
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels (top's record written, not compared)
+     - +17.2 tile, +34.9 top
+     - 0
+     - +9.2 tile, +9.0 top
+     - 0
+     - 0
+     - 2,412.2 (tile), 2,427.0 (top)
+     - release.rst
+   * - release 1.2 final run, clean checkout, ``make signoff`` and ``--release``
+     - 4abc060
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels, every project check passes, 95.93 mW
+     - +17.2 tile, +34.9 top
+     - 0
+     - +9.2 tile, +9.0 top
+     - 0
+     - 0
+     - 2,412.2 (tile), 2,427.0 (top)
+     - release.rst, release_1_2_checks.rst

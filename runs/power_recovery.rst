@@ -243,8 +243,11 @@ check still pass (runs/release.rst).
 What failed on the way
 ----------------------
 
-Release 1.2's run (runs/release.rst) gave SIGNOFF PASS at both levels with
-both goals met, and missed three of the project's checks. Two follow from
+Release 1.2's first run (runs/release.rst) gave SIGNOFF PASS at both levels
+with both goals met, and missed three of the project's checks; they were
+fixed before the final run (runs/release_1_2_checks.rst), whose top draws
+95.93 mW with 5.70 mW in the strip, the extra hold cells for the M7 wires
+adding 0.03 mW. Two follow from
 this revision: with every reserved M7 track filled, hold at FF on a strip
 path read -2.8 ps, since the top's hold repair kept 6 ps while the filled
 tracks take about 9 ps from such a path; and the block's view read

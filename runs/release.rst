@@ -1,8 +1,108 @@
 Releases
 ========
 
-Release 1.2 run
----------------
+Release 1.2, final run
+----------------------
+
+After the first run below, the three failed checks were traced and fixed
+(runs/release_1_2_checks.rst): the hand-off constraints are written one file
+a corner, the block's views are timed on sign-off's parasitics, and the last
+hold repair of the top works to 10 ps with more for registers fed over M7.
+A clean clone of cea83f6 began ``make signoff`` and was stopped at the top's
+sign-off, because the new hold cells move the top's cell area 3.1% from the
+figures in runs/signoff.csv, which sign-off's record check holds to 2%. In
+that clone ``signoff run signoff/mxu.toml --record`` gave SIGNOFF PASS (29
+checks, the record not compared) and wrote the top's figures, which 4abc060
+commits.
+
+Release 1.2 is commit 4abc060. A clean clone of it, with an empty build folder
+and the locked limits beside it, ran ``make signoff`` once at 8 threads, and
+every step passed::
+
+    commit 4abc06080636caedaa50a7f255bad09d14e6904c, 8 threads, started 2026-12-25 06:48 UTC
+    PASS  tile-layout  66 s
+    PASS  top-layout  65 s
+    PASS  signoff-mxu_tile  420 s
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  signoff-mxu  1488 s
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  block-views  5 s
+    PASS  measure  689 s
+    PASS  scan-shift  5 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  1046 s
+    PASS  check-block-lef  1 s
+    PASS  view-match  605 s
+    PASS  block-view-match  538 s
+    PASS  handoff-sdc-check  67 s
+    PASS  l2-trial  0 s
+    PASS  handoff  0 s
+    ended 2026-12-25 08:11 UTC
+    every step passed
+
+``signoff run --release`` then ran on the tile, beside the bad-input runs of
+the project's checks, and afterwards on the top alone::
+
+    signoff run signoff/mxu_tile.toml --release   (384 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (1,379 s, alone)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run passed its record check on all 16 figures, against
+the figures that 4abc060 recorded.
+
+Sign-off's figures of this run:
+
+================================ ============ ============
+figure                           ``mxu_tile`` ``mxu``
+================================ ============ ============
+power at TT, workload (mW)       5.640        95.93 (strip 5.70)
+setup at SS                      +17.2 ps     +34.9 ps
+hold at FF                       +9.2 ps      +9.0 ps
+IR drop, worst rail              0.24%        0.85%
+clock slew at TT, worst pin      38.4 ps      37.6 ps
+synthesized cells                14,810       7,956
+placed cells                     17,199       13,605
+mutants, all and control         29/30, 17/20 29/30, 19/20
+================================ ============ ============
+
+The project's checks that had failed, in this run::
+
+    PASS hold at FF with filled M7 tracks (data x0, clock x1): worst slack +3.0 ps with each path's
+         clock shift, on u_strip.s1_data[115]$_DFF_P_/CLK to u_strip.s1_data[109]$_DFF_P_/CLK
+         (+10.5 ps less 7.5 ps), limit 0
+    PASS func at SS, optimistic side: at most +3.2 ps (output_min of scan_out[3], +521.6 ps against
+         +518.4 ps ...), margin +10 ps
+    PASS func at SS, pessimistic side: at least -5.6 ps (setup of op_valid, +1110.0 ps against
+         +1115.6 ps ...), margin -15 ps
+    compared 32 worst slacks, 0 failures
+
+The strip's hold cells now take 7.57% of its cell area (limit under 8%),
+against 4.86% in the first run.
+
+The bad-input runs on this run's layouts::
+
+    measure-tests exit 0 166 s
+    check-block-lef-tests exit 0 9 s
+    l2-trial-tests exit 0 1 s
+    view-match-tests exit 0 15 s
+    block-view-match-tests exit 0 24 s
+    handoff-sdc-tests exit 2 10 s
+    m7-filled-tests exit 0 218 s
+
+``handoff-sdc-tests`` missed: the copy with the ``op_ready`` budget 20 ps
+larger passed, because ``op_ready`` no longer held the top's worst output
+slack (``st_error`` does, +312.25 ps), and the check compared worst slacks
+only. Commit 94ddf6c adds a comparison of every endpoint's worst slack with
+the slacks that sign-off lists. Run from the main checkout on this run's
+layouts, ``make handoff-sdc-check`` passed (every one of 26,796 and 10,678
+endpoints within 0.01 ps of sign-off's) and ``make handoff-sdc-tests``
+caught the copy at the ``op_ready`` endpoint (-20.00 ps). That check is
+therefore newer than the release commit; the release's own call of it
+passed in its older form.
+
+Release 1.2, first run
+----------------------
 
 Release 1.2's run is of commit 954dc7f, the power revision of release 1.1
 (runs/power_recovery.rst), with release 1.1's ``st_error`` change built from

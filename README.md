@@ -8,25 +8,23 @@ maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-The current release is 1.1 (commit cbbe4d0). Release 1.2, the power
-revision, is not signed off yet. Its release run, a clean checkout of
-commit 954dc7f, gave SIGNOFF PASS at both levels with both power goals met:
-the block draws 95.90 mW at TT on the workload run against 108.78 mW, and a
-tile 5.640 mW against 6.419 mW, about 12% less, at the same clock, outline,
-pins and function. Three of the project's own checks missed on that run:
-timing with the reserved M7 tracks filled (review case S1, hold at FF
--2.8 ps), the block's Liberty views against flat timing (12.4 ps optimistic
-at SS against a 10 ps margin) and the tile's hand-off constraints at FF
-(1.47 ps from sign-off against a 1 ps margin). A fix of the two first was
-tried (the top's hold repaired to 10 ps and its outputs buffered again) and
-failed on a development build, so it was taken back; all three are open. The changes from
+The current release is 1.2 (commit 4abc060), the power revision of release
+1.1. One `make signoff` from a clean checkout of it gave SIGNOFF PASS at both
+levels and passed every project check, and `signoff run --release` passed on
+both levels (runs/release.rst). The block draws 95.93 mW at TT on the
+workload run against release 1.1's 108.78 mW, and a tile 5.640 mW against
+6.419 mW, at the same clock, outline, pins and function. The changes from
 release 1.1 are clock gates on three register groups of the tile that load
 in cycles where their value is not used, 64 tile registers that duplicated
 the forward registers merged into them, clock trees of small buffers at both
 levels, port buffers only where they serve, and hold repair with the HB
 delay cells and an input hold budget derived from its cause
-(runs/power_recovery.rst). Release 1.1's `st_error` change, an ECO on
-release 1.0.1's routed top, is now built from the RTL. Release 1.1's
+(runs/power_recovery.rst). Release 1.2's first run missed three project
+checks, which were traced and fixed: the top's last hold repair now allows
+for the L2 wires on the reserved M7 tracks, the block's Liberty views are
+timed on sign-off's parasitics, and the hand-off constraints come one file
+a corner (runs/release_1_2_checks.rst). Release 1.1's `st_error` change, an
+ECO on release 1.0.1's routed top, is built from the RTL. Release 1.1's
 database is rebuilt from its own commit, cbbe4d0, and release 1.0.1's from
 5d59b97.
 
@@ -38,33 +36,34 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-The figures below are from release 1.2's run (commit 954dc7f). One
+The figures below are from release 1.2's final run (commit 4abc060). One
 `make signoff` from a clean checkout of it, with an empty build folder and
 the locked limits beside it, rebuilt both levels to GDS, gave SIGNOFF PASS on
-the tile and the top and passed every project check but three;
-`signoff run --release` then passed on the tile; on the top the first release run ended by a kill signal after 586 s, with the tile's beside it, and a second one alone passed (runs/release.rst). Release 1.1's
-figures stand beside them.
+the tile and the top and passed every project check; `signoff run --release`
+then passed on both levels (runs/release.rst). The hand-off constraints'
+comparison at every endpoint came after that commit (94ddf6c) and was run on
+the release layouts. Release 1.1's figures stand beside them.
 
 | target | limit | release 1.2 | release 1.1 | source |
 | --- | --- | --- | --- | --- |
 | sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | PASS | sign-off |
 | sign-off, top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | PASS | sign-off |
 | power, tile (TT, workload) | at most 5.85 mW | 5.640 mW | 6.419 mW | sign-off |
-| power, block (TT, workload) | at most 99.0 mW | 95.90 mW (16 tiles 90.23, strip 5.67) | 108.78 mW (102.70, 6.08) | sign-off |
+| power, block (TT, workload) | at most 99.0 mW | 95.93 mW (16 tiles 90.23, strip 5.70) | 108.78 mW (102.70, 6.08) | sign-off |
 | clock mx_clk, tile | 1.111 ns at SS | setup +17.2 ps at SS, hold +9.2 ps at FF | +23.8, +6.4 | sign-off |
-| clock mx_clk, top | 1.111 ns at SS | setup +35.4 ps at SS, hold +5.3 ps at FF | +89.3, +6.2 | sign-off |
-| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +437.9 ps at SS, hold +11.1 ps at SS and +17.1 ps at FF; every path: setup +17.2 ps, hold +11.1 ps at SS and +5.3 ps at FF | neighbour hold +12.2 SS, +15.2 FF | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | release run: setup +7.6 ps at SS, hold +5.7 ps at SS, hold -2.8 ps at FF, FAIL (open) | +17.5, +13.8, +4.3 | `make m7-filled` |
+| clock mx_clk, top | 1.111 ns at SS | setup +34.9 ps at SS, hold +9.0 ps at FF | +89.3, +6.2 | sign-off |
+| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +437.5 ps at SS, hold +15.3 ps at SS and +19.1 ps at FF; every path: setup +17.2 ps, hold +15.3 ps at SS and +9.0 ps at FF | neighbour hold +12.2 SS, +15.2 FF | `make measure-flat-timing` |
+| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | setup +7.6 ps at SS, hold +13.8 ps at SS and +3.0 ps at FF, each after its clock movement | +17.5, +13.8, +4.3 | `make m7-filled` |
 | tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 5.7 ps optimistic (SS, TT and FF); up to 31.8 ps pessimistic on the scan turn (allowed 40 ps) | +6.8, -32.8 | `make view-match` |
-| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +12.4 to -13.7 ps at SS on `dr_data`, FAIL (open); +8.1 to -9.0 at TT, +6.2 to -6.4 at FF | +7.9 to -9.7 at SS | `make block-view-match` |
-| hand-off constraints against sign-off | worst slacks within 1 ps | 26 of 32 within 0.57 ps; the tile's three checks at FF 1.47 ps off in each mode, FAIL (open) | 32 of 32 within 0.72 ps | `make handoff-sdc-check` |
+| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +3.2 to -5.6 ps at SS, +2.0 to -3.1 at TT, +1.3 to -2.4 at FF | +7.9 to -9.7 at SS | `make block-view-match` |
+| hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 worst slacks within 0.05 ps; every endpoint within 0.01 ps (94ddf6c, on the release layouts) | 32 of 32 within 0.72 ps | `make handoff-sdc-check` |
 | block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | same | `make check-block-lef` |
 | L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | 1,631 of 1,631 | `make l2-trial` |
 | throughput | at least 59.0 products a cycle | 60.87 | 60.87 | bench `test=workload` |
 | column-result latency | at most 30 cycles | 25 | 25 | every bench run |
-| skew, all tiles and the strip | at most 100 ps | 64.5 ps at SS, 31.6 ps at FF (12.1 ps in a tile, 4.4 ps between tile pins, strip 40.4 ps outside the array's arrivals) | 53.5 SS, 20.4 FF | `make measure-skew` |
+| skew, all tiles and the strip | at most 100 ps | 64.5 ps at SS, 31.6 ps at FF (12.1 ps in a tile, 4.4 ps between tile pins, strip 40.5 ps outside the array's arrivals) | 53.5 SS, 20.4 FF | `make measure-skew` |
 | clock insertion delay | planned about 500 ps at SS | mean 405 ps at SS, 249 ps at FF | 375 SS, 242 FF | `make measure-skew` |
-| hold buffers | under 8% of cell area | tile 5.43%, strip 4.86%, block 5.40% | 5.32%, 7.04%, 5.42% | `make measure-cells` |
+| hold buffers | under 8% of cell area | tile 5.43%, strip 7.57%, block 5.56% | 5.32%, 7.04%, 5.42% | `make measure-cells` |
 | SLVT share | at most 35% in tile and strip | tile 2.3%, strip 0.3% | 3.5%, 0.2% | `make measure-cells` |
 | static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.24%, top 0.85% (worst rail) | 0.30%, 0.97% | sign-off |
 | tile utilization | 56% | 55.7% of the core at global placement (2,240.8 um2 of 4,025.9), 59.9% in the final layout | 55.5% | flow placement log |
@@ -76,7 +75,7 @@ figures stand beside them.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 19 of 20, tile 29 of 30 and 17 of 20 | 100%; top 29/30 and 20/20, tile 29/30 and 17/20 | sign-off |
 
 Synthesis gives 14,810 cells a tile and 7,956 in the strip. The final layouts
-hold 17,199 cells a tile and 12,430 at the top, with the clock trees, repair and
+hold 17,199 cells a tile and 13,605 at the top, with the clock trees, repair and
 hold cells (release 1.1: 14,693 and 7,966; 17,418 and 12,923). The plan
 estimated 28,000 a tile and 17,000 in the strip at four lanes a tile; four is
 the largest legal value, so the planned size is corrected to these counts,
@@ -132,30 +131,28 @@ testbench, which equal the locked ones; the power revision, with its
 breakdown of both levels by unit and class, the fixes judged on the flow's
 estimate before detailed routing, a one-reviewer design review of the
 register and clock changes (doc/design_review.rst, P1 to P3) and both power
-goals met with SIGNOFF PASS at both levels in release 1.2's run
-(runs/power_recovery.rst, runs/release.rst).
+goals met; release 1.2, signed off by one `make signoff` from a clean
+checkout with every project check passing and `signoff run --release` on
+both levels, after the three checks that its first run missed were traced
+and fixed (runs/power_recovery.rst, runs/release_1_2_checks.rst,
+runs/release.rst).
 
 Open and known limits:
-- Release 1.2 is not signed off. Its run (954dc7f) missed three project
-  checks, which stand in signoff/pending:
-  - S1, hold at FF with every reserved M7 track filled: -2.8 ps on a strip
-    path of the op port, which loses 2.8 ps of coupling and 5.9 ps of clock
-    movement against the 6 ps that the top's hold repair kept. Repairing hold
-    to 10 ps was tried (5e4622f) and on a development build left another
-    strip path at -6.1 ps (-0.9 ps before its clock movement), so it was
-    taken back (d82a837).
-  - The block's Liberty views read `dr_data`'s output hold 12.4 ps optimistic
-    at SS (margin 10 ps), since an output driven by its register's inverter
-    alone follows the load that each extraction gives the pin. Buffering the
-    outputs again, as release 1.1 did, was tried in the same commit and still
-    read 10.9 ps optimistic, and was taken back with it.
-  - The tile's hand-off constraints give three of its worst slacks at FF
-    1.47 ps away from sign-off's, against a margin of 1 ps, in both modes.
-    Their reference flip-flop lies within 0.1 ps of the mean arrival that the
-    hand-off session computes at SS, TT and FF, so the 1.47 ps lies between
-    that mean and the arrival that sign-off counts the budgets from at FF.
-    The cause was not traced; this is open.
-  - `signoff run --release` passed on the tile; on the top a first release run was ended by a kill signal after 586 s while other runs shared the machine, and a second one alone passed.
+- The top's last hold repair gives registers fed over M7 more hold
+  uncertainty by the length of M7 on their inputs, a rule fitted to one
+  path and not tuned: it took 1,336 hold cells, and the strip's hold cells
+  now take 7.57% of its cell area against the limit of 8%. That repair also
+  takes hold cells in RVT, which the flow's other steps bar (1,337 in the
+  strip, against 161 in the first run); sign-off and the SLVT limit allow
+  them.
+- The hand-off constraints' comparison at every endpoint (94ddf6c) is newer
+  than the release commit. It passed on the release layouts, where the
+  release's own call of the check had passed in its older form, which
+  compared worst slacks only and let a 20 ps change of the `op_ready` budget
+  pass once `op_ready` no longer held the worst output slack.
+- The bound on clock movement in review case S1 adds each pin's movement
+  without credit for the clock path that launch and capture share, so it
+  reads pessimistic there.
 - Sign-off's DRC of the top runs on 186 of the die's 928 windows of 10 um, at
   a release too. The other windows are covered only by the router's own
   check of every wire, which is clean.
@@ -208,16 +205,17 @@ Open and known limits:
   check passes (37.9 ps at the top and 38.4 ps in the tile at TT, limit 60 ps).
 - The lock check reads N/A in a checkout that has no locked folder beside it;
   the release checkout had it and passed.
-- The tile's and the block's Liberty views are written from the layout
-  tool's extraction, and their differences from flat timing with sign-off's
-  parasitics come mostly from the two extractions (the tile views read at most 5.7 ps optimistic and 31.8 ps pessimistic). A weak driver on
-  a pin makes that difference follow the pin's load, so the tile's output
-  inverters have drive 3 (drive 1 read 10.3 ps optimistic, over the 10 ps
-  margin, in a development build).
-- The bad-input runs of the project's checks (`measure-tests`,
-  `m7-filled-tests`, `check-block-lef-tests`, `view-match-tests`,
-  `block-view-match-tests`, `handoff-sdc-tests`, `l2-trial-tests`) last ran
-  on release 1.0.1's layouts; they were not repeated on release 1.2's.
+- The tile's Liberty views are written from the layout tool's extraction,
+  since the top is built from them before sign-off runs, and their
+  differences from flat timing with sign-off's parasitics come mostly from
+  the two extractions (at most 5.7 ps optimistic and 31.8 ps pessimistic). A
+  weak driver on a pin makes that difference follow the pin's load, so the
+  tile's output inverters have drive 3 (drive 1 read 10.3 ps optimistic, over
+  the 10 ps margin, in a development build). The block's views are written
+  from sign-off's parasitics.
+- The bad-input runs of the project's checks ran on release 1.2's layouts.
+  All caught their bad inputs except `handoff-sdc-tests` at the release
+  commit, which caught it once the endpoint comparison was added (above).
 - The power figures rest on a simulation without cell delays, so glitch
   power is not counted, by sign-off or by the flow's estimate.
 - The L2 routing trial runs the router's global step without capacity
@@ -243,14 +241,15 @@ placed tile and the synthesized top. It ends with a line
 
 `make signoff` runs scripts/full_signoff.sh: both levels to GDS with the
 tile's and the block's views, the sign-off command on the tile and the top,
-the project's own checks on the final layouts (`measure`, `scan-shift`,
+the block's views from sign-off's parasitics, the project's own checks on
+the final layouts (`measure`, `scan-shift`,
 `reset-x-final`, `m7-filled`, `check-block-lef`, `view-match`,
 `block-view-match`, `handoff-sdc-check`, `l2-trial`) and `make handoff`.
 Each step's wall time and verdict lines go to
 `build/signoff-steps/summary.txt`, and the call fails if any step fails.
 `make handoff` fills `build/handoff` with both levels' GDS, LEF, Liberty at
 SS, TT and FF, netlists, sign-off's parasitics by corner, the constraints of
-each mode (sourcing nothing), the flat timing reports and the filled-M7
+each mode and corner (sourcing nothing), the flat timing reports and the filled-M7
 report, with `MANIFEST.txt` naming the make target, commit and checking run
 of each file and the release. Other targets: `synth-tile`, `tile-final`,
 `tile-views`, `synth-top`, `top-final`, `block-views`, `bench`,
