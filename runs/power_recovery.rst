@@ -199,7 +199,7 @@ follows the load that each extraction gives the pin; drive 3 brought it to
 Before and after
 ----------------
 
-Sign-off's power of release 1.1 and of release 1.2 (the release run), by the
+Sign-off's power of release 1.1 and of release 1.2 (its final run), by the
 classes of ``make power-breakdown``, in mW. The full tables of release 1.2
 are runs/power_breakdown_release_1_2_tile.txt and
 runs/power_breakdown_release_1_2_top.txt.
@@ -208,17 +208,17 @@ runs/power_breakdown_release_1_2_top.txt.
 class                          tile    tile    strip   strip
                                1.1     1.2     1.1     1.2
 ============================== ======= ======= ======= =======
-registers                      2.866   2.508   2.377   2.409
-combinational logic            1.822   2.006   0.818   1.185
-clock tree buffers             0.975   0.565   0.824   0.800
+registers                      2.866   2.508   2.377   2.407
+combinational logic            1.822   2.006   0.818   1.179
+clock tree buffers             0.975   0.565   0.824   0.801
 named clock cells (H-tree)     --      --      0.469   0.414
 clock gates                    0.246   0.258   0.089   0.109
 port buffers                   0.232   0.001   0.146   0.001
-hold cells                     0.185   0.183   0.742   0.247
+hold cells                     0.185   0.183   0.742   0.286
 repair buffers                 0.094   0.119   0.574   0.477
-other                          --      --      0.039   0.029
-total                          6.419   5.640   6.078   5.671
-block (16 tiles and strip)                     108.78  95.90
+other                          --      --      0.039   0.026
+total                          6.419   5.640   6.078   5.700
+block (16 tiles and strip)                     108.78  95.93
 ============================== ======= ======= ======= =======
 
 Leakage, part of every class, fell from 0.0254 to 0.0222 mW in the tile.
@@ -227,10 +227,12 @@ In the tile the registers gave 0.36 mW (0.24 from the three clock gates,
 The port buffers' 0.23 mW moved in part to the output inverters, which now
 drive the pins and the channel wires (0.155 mW in the output ports' row
 against 0.018), so the combinational class rose by 0.18 mW. In the strip the
-hold cells gave 0.50 mW. The strip's combinational class rose by 0.37 mW,
+hold cells gave 0.46 mW. The strip's combinational class rose by 0.37 mW,
 mostly on the drivers of the tiles' west inputs (0.60 against 0.45 mW), whose
 padding now sits inside the tiles, and on the buffers at inputs that meet
-logic, which the table books as logic.
+logic, which the table books as logic. In release 1.2's first run, before
+the M7 hold margin, the strip's hold cells drew 0.247 mW and the strip
+5.671 mW.
 
 Timing moved with the power. The tile's setup slack went from +23.8 to
 +17.2 ps and its hold from +6.4 to +9.2 ps. The top's setup went from +89.3
