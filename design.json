@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "mx_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

@@ -1,5 +1,5 @@
 # clock
-create_clock -name mx_clk -period 1111 [get_ports mx_clk]
+create_clock -name mx_clk -period 1000 [get_ports mx_clk]
 set_clock_uncertainty -setup 35 [get_clocks mx_clk]
 set_clock_uncertainty -hold 8 [get_clocks mx_clk]
 
@@ -21,23 +21,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival mx_clk]
 
 # operation stream and reset
-set_input_delay {*}$outside -max 500 [get_ports {op_valid op_type[*] op_data[*] mx_rst_n}]
+set_input_delay {*}$outside -max 450 [get_ports {op_valid op_type[*] op_data[*] mx_rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {op_valid op_type[*] op_data[*] mx_rst_n}]
-set_output_delay {*}$outside -max 610 [get_ports op_ready]
+set_output_delay {*}$outside -max 550 [get_ports op_ready]
 set_output_delay {*}$outside -min 0 [get_ports op_ready]
 
 # drain stream
-set_input_delay {*}$outside -max 500 [get_ports dr_ready]
+set_input_delay {*}$outside -max 450 [get_ports dr_ready]
 set_input_delay {*}$outside -min 0 [get_ports dr_ready]
-set_output_delay {*}$outside -max 555 [get_ports {dr_valid dr_kind[*] dr_index[*] dr_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {dr_valid dr_kind[*] dr_index[*] dr_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dr_valid dr_kind[*] dr_index[*] dr_data[*]}]
 
 # status
-set_output_delay {*}$outside -max 610 [get_ports {st_busy st_error}]
+set_output_delay {*}$outside -max 550 [get_ports {st_busy st_error}]
 set_output_delay {*}$outside -min 0 [get_ports {st_busy st_error}]
 
 # scan
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+# scan_in carries data only in shift mode, which times it at 10 ns. Here its budget is the test
+# wrapper's launch and wire to the block's edge.
+set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -max 250 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 555 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

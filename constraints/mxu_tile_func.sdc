@@ -1,5 +1,5 @@
 # clock
-create_clock -name mx_clk -period 1111 [get_ports mx_clk]
+create_clock -name mx_clk -period 1000 [get_ports mx_clk]
 set_clock_uncertainty -setup 35 [get_clocks mx_clk]
 set_clock_uncertainty -hold 8 [get_clocks mx_clk]
 
@@ -41,7 +41,7 @@ set_input_delay {*}$outside -min -99 $west_in
 set_input_delay {*}$outside -min -41 [concat $east_in $north_in]
 
 # neighbour outputs
-set_output_delay {*}$outside -max 826 [concat $west_out $east_out $south_out]
+set_output_delay {*}$outside -max 715 [concat $west_out $east_out $south_out]
 set_output_delay {*}$outside -min 0 [concat $west_out $east_out $south_out]
 
 # scan enable from the top's buffer tree

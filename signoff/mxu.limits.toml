@@ -12,7 +12,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "mx_clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -24,24 +24,33 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.port]]
 name = "op_ready"
 modes = ["func"]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "dr_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+# scan_in carries data only in shift mode, which times it at 10 ns; in func mode scan_en is held
+# low and its budget is the test wrapper's launch and wire to the block's edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -68,4 +77,4 @@ max = 89354.0
 
 [[goal]]
 figure = "power_mw"
-max = 99.0
+max = 110.0

@@ -12,7 +12,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "mx_clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -28,4 +28,4 @@ max = 4026.3
 
 [[goal]]
 figure = "power_mw"
-max = 5.85
+max = 6.5

@@ -47,7 +47,7 @@ load_ff = 3
 name = "*"
 modes = ["func"]
 input_ns = [-0.041, 0.350]
-output_ns = [0.0, 0.826]
+output_ns = [0.0, 0.715]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
