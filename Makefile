@@ -30,6 +30,7 @@ early-tile: build/tile/place/mxu_tile.def
 early-top: build/top/synth/mxu.v
 	signoff run signoff/mxu.toml --early build/top/synth/mxu.v
 
+include flow/kit.mk
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/power.mk
