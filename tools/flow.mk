@@ -1,24 +1,4 @@
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
-KIT_LEF := $(PLATFORM_DIR)/lef
 NUM_CORES ?= 8
-
-# libraries by corner: LVT first, then SLVT, then the RVT cells that the constraints and the
-# clock-gate wrapper name
-kit_libs = $(foreach vt,$(2),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-corner_libs = $(call kit_libs,$(1),LVT SLVT) $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
-	$(KIT_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
-SS_LIBS := $(call corner_libs,SS)
-KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
-
-# cells kept out
-# DFFHQx4 has no scan twin. The scan flip-flops come in by the swap after the floorplan, so
-# synthesis may not pick them itself.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
-SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 TILE_VIEWS := build/tile/views/mxu_tile.lef build/tile/views/mxu_tile_ss.lib build/tile/views/mxu_tile_tt.lib \
 	build/tile/views/mxu_tile_ff.lib
@@ -35,13 +15,13 @@ synth_run = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(RTL_FILE
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
-build/tile/synth/mxu_tile.v: $(RTL_FILES) constraints/mxu_tile_flow.sdc constraints/mxu_tile_func.sdc tools/synth.tcl
+build/tile/synth/mxu_tile.v: $(RTL_FILES) constraints/mxu_tile_flow.sdc constraints/mxu_tile_func.sdc tools/synth.tcl flow/kit.mk
 	@mkdir -p build/tile/synth
 	@$(call synth_run,mxu_tile,build/tile/synth,constraints/mxu_tile_flow.sdc,,)
 	@grep FLOW-040 build/tile/synth/synth.log
 
 # The top keeps mxu_tile as a black box, timed by the placed tile's view at the slow corner.
-build/top/synth/mxu.v: $(RTL_FILES) constraints/mxu_flow.sdc constraints/mxu_func.sdc tools/synth.tcl build/tile/views/mxu_tile_ss.lib
+build/top/synth/mxu.v: $(RTL_FILES) constraints/mxu_flow.sdc constraints/mxu_func.sdc tools/synth.tcl flow/kit.mk build/tile/views/mxu_tile_ss.lib
 	@mkdir -p build/top/synth
 	@$(call synth_run,mxu,build/top/synth,constraints/mxu_flow.sdc,mxu_tile,build/tile/views/mxu_tile_ss.lib)
 	@grep FLOW-040 build/top/synth/synth.log
@@ -78,9 +58,9 @@ endef
 
 # The top's own hooks and the block views' script are left out of the tile's, so that work on the top
 # does not rebuild the tile.
-TILE_FLOW := $(filter-out flow/top_% flow/block_views.tcl,$(wildcard flow/*.tcl)) flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
+TILE_FLOW := $(filter-out flow/top_% flow/block_views.tcl,$(wildcard flow/*.tcl)) flow/kit.mk flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
 	constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
-TOP_FLOW := $(wildcard flow/*.tcl) flow/mxu/config.mk constraints/mxu_flow.sdc
+TOP_FLOW := $(wildcard flow/*.tcl) flow/kit.mk flow/mxu/config.mk constraints/mxu_flow.sdc
 
 build/tile/place/mxu_tile.def build/tile/place/mxu_tile.odb &: build/tile/synth/mxu_tile.v $(TILE_FLOW)
 	$(call place_level,tile,mxu_tile)

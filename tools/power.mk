@@ -10,7 +10,7 @@ POWER_CELLS := $(VERIFY_BUILD)/cells/models.f
 POWER_SIM_RTL = $(filter-out rtl/mxu_tile.sv,$(RTL_FILES))
 POWER_SIM_BENCH := model/mxu_model_pkg.sv tb/mxu_stimulus_pkg.sv tb/mxu_tb.sv tests/power/activity_dump.sv
 POWER_SIM_SCOPE := mxu_tb.dut.u_tile_0_0
-POWER_SIM_PERIOD_NS ?= 1.111
+POWER_SIM_PERIOD_NS ?= 1.0
 
 .PHONY: tile-activity tile-power-estimate
 

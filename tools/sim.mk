@@ -26,7 +26,7 @@ BENCH_RUNS := \
   test=packets,seed=1 \
   test=packets,seed=2 \
   test=first_while_open
-BENCH_PERIOD_NS ?= 1.111
+BENCH_PERIOD_NS ?= 1.0
 
 comma := ,
 run_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
