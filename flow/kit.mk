@@ -15,6 +15,7 @@ KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_2
 
 # cells kept out
 # DFFHQx4 has no scan twin. The scan flip-flops come in by the swap after the floorplan, so
-# synthesis may not pick them itself.
+# synthesis may not pick them itself. Synthesis maps in LVT alone, and SLVT enters only through
+# the repairs, on paths that miss setup (flow/vt_rule.tcl counts it).
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
-SYNTH_DONT_USE := $(DONT_USE) SDF*
+SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_SL

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/vt_rule.tcl
+
 # timing, clock and cell figures of one stage of the tile
 # Setup is read at the slow corner and hold at the fast one. Hold cells are those that the repair
 # named hold*, and fill, decap and tap cells are left out of the counts.
@@ -53,4 +55,5 @@ proc tile_report { stage } {
   puts $figures "hold_area_pct [format %.2f [expr { 100.0 * $hold_area / $area }]]"
   close $figures
   puts [exec cat $reports/${stage}_figures.txt]
+  vt_rule::share $cells $slvt
 }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_trees.tcl
+source [file dirname [info script]]/vt_rule.tcl
 
 # timing, clock and cell figures of one stage of the top
 # Setup is read at the slow corner and hold at both. Fill, decap and tap cells are left out of
@@ -47,5 +48,7 @@ proc top_report { stage } {
   puts $figures "hold_area_pct [format %.2f [expr { 100.0 * $hold_area / $area }]]"
   close $figures
   puts [exec cat $reports/${stage}_figures.txt]
+  vt_rule::share $cells $slvt
+  vt_rule::column0
   puts [exec cat $reports/${stage}_clock.txt]
 }

@@ -126,3 +126,15 @@ measure-tests: measure-dry-inputs
 	@$(call expect_failure,off_track,measure-neighbours,MEASURE_TOP_DEF=$(MEASURE_BAD)/off_track.def,neighbour nets whose pins do not face)
 	@$(call expect_failure,slow_wire,measure-flat-timing-SS,$(MEASURE_DRY_SETTINGS) MEASURE=$(MEASURE_BAD)/slow_wire \
 		MEASURE_TOP_SPEF=$(MEASURE_BAD)/slow_wire.spef MEASURE_FLAGS="MEASURE_DRY_RUN=1 MEASURE_IDEAL_CLOCKS=1",setup at SS on 48 neighbour pairs)
+
+# worst slack by path class at each level, from sign-off's endpoint lists (func mode: setup at SS,
+# hold at SS and FF), for the run records
+SLACK_SIGNOFF ?= build/signoff
+SLACK_CLASSES := $(foreach level,mxu_tile mxu,$(foreach run,SS_max SS_min FF_min,$(MEASURE)/slack_classes/$(level)_$(run).txt))
+
+.PHONY: slack-classes
+slack-classes:
+	@mkdir -p $(MEASURE)/slack_classes
+	@for file in $(SLACK_CLASSES); do name=$$(basename $$file .txt); level=$${name%_*_*}; run=$${name#$${level}_}; \
+		SLACK_TSV=$(SLACK_SIGNOFF)/$$level/timing/func/$${run%_*}/sta.tsv SLACK_CHECK=$${run#*_} SLACK_OUT=$$file \
+		tclsh scripts/slack_by_class.tcl || exit 1; done

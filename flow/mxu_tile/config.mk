@@ -8,8 +8,8 @@ export SYNTH_NETLIST_FILES = $(PROJECT)/build/tile/synth/mxu_tile.v
 export SDC_FILE = $(PROJECT)/constraints/mxu_tile_flow.sdc
 
 # libraries
-# LVT gives the flip-flops and clock buffers, SLVT the fast cells; RVT is loaded for the port
-# drivers and the clock-gate wrapper, and repair may not use it.
+# LVT gives the flip-flops, clock buffers and logic, SLVT the repairs' fast cells; RVT is loaded
+# for the port drivers and the clock-gate wrapper, and repair may not use it.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
