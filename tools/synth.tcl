@@ -9,8 +9,9 @@ file mkdir $out
 set_thread_count [setting NUM_CORES 8]
 
 # libraries, slow corner
-# LVT comes first, so it gives the flip-flops; SLVT is mixed in where a path needs it. The RVT
-# buffers and clock gate are read for the port drivers and the clock-gate wrapper alone.
+# LVT comes first, so it gives the flip-flops. SLVT is read but kept out by SYNTH_DONT_USE, so
+# that only the layout's repairs place it. The RVT buffers and clock gate are read for the port
+# drivers and the clock-gate wrapper alone.
 read_liberty {*}[setting SYNTH_LIBS]
 set_dont_use [setting SYNTH_DONT_USE]
 foreach lef [setting SYNTH_LEFS] {
