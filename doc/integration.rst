@@ -219,7 +219,8 @@ Clock
 -----
 
 ``mx_clk`` is the block's only clock and drives no logic outside it. Its
-period is 1.111 ns in functional mode and 10 ns in shift mode. The core owns
+period is 1.000 ns in functional mode (1.111 ns in release 1.2) and 10 ns in
+shift mode. The core owns
 the clock-domain crossings of both streams.
 
 The block's tree starts at the ``mx_clk`` pin. An H-tree runs to the sixteen
@@ -278,18 +279,21 @@ output drives 5 fF.
 ========================================== ================ ================
 ports                                      functional       shift (10 ns)
 ========================================== ================ ================
-op_valid, op_type, op_data, mx_rst_n       input 500 ps     input 3 ns
-dr_ready                                   input 500 ps     input 3 ns
-dr_valid, dr_kind, dr_index, dr_data       output 555 ps    output 3 ns
-op_ready, st_busy, st_error                output 610 ps    output 3 ns
-scan_in                                    input 500 ps     input 3 ns
-scan_out                                   output 555 ps    output 3 ns
+op_valid, op_type, op_data, mx_rst_n       input 450 ps     input 3 ns
+dr_ready                                   input 450 ps     input 3 ns
+dr_valid, dr_kind, dr_index, dr_data       output 500 ps    output 3 ns
+op_ready, st_busy, st_error                output 550 ps    output 3 ns
+scan_in                                    input 250 ps     input 3 ns
+scan_out                                   output 500 ps    output 3 ns
 scan_en                                    held at 0        held at 1
 ========================================== ================ ================
 
 op_ready and the status outputs have the larger output budget because they
-travel farther inside the core. The minimum input and output delays are 0 in
-both modes.
+travel farther inside the core. Each functional budget holds the fraction of
+the cycle that it held at 1.111 ns in release 1.2 (500, 555 and 610 ps). In
+functional mode ``scan_en`` is held low and ``scan_in`` carries no data, so its
+budget is the test wrapper's launch and wire to the block's edge. The minimum
+input and output delays are 0 in both modes.
 
 The hand-off constraints give every budget as a plain ``set_input_delay`` or
 ``set_output_delay`` against ``mx_clk``, with ``-reference_pin`` on the clock

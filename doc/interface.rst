@@ -11,7 +11,7 @@ Ports
 ========== ===== ======= ===============================================================
 port       dir   width   meaning
 ========== ===== ======= ===============================================================
-mx_clk     in    1       the only functional clock, 1.111 ns
+mx_clk     in    1       the only functional clock, 1.000 ns
 mx_rst_n   in    1       synchronous reset, active low
 op_valid   in    1       an operation beat is offered
 op_type    in    3       beat type (table below)

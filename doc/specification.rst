@@ -9,8 +9,9 @@ therefore takes k cycles of operands. At the end of a product the unit merges
 its accumulator banks and returns the result through the drain port as eight
 rows, the column maxima and the column sums, as the mode register selects.
 
-The block is hardened on ASAP7 at 900 MHz (1.111 ns) at the SS corner (0.63 V,
-100 C). It is a 4x4 array of one hardened tile, ``mxu_tile``, and a control
+The block is hardened on ASAP7 at 1.0 GHz (1.000 ns) at the SS corner (0.63 V,
+100 C). Release 1.2 is the same block closed at 900 MHz (1.111 ns), and
+release 1.3 replaces it without change at the ports or in the outline. It is a 4x4 array of one hardened tile, ``mxu_tile``, and a control
 strip, ``mxu_strip``, which is placed as standard cells of the top level,
 ``mxu``, along the west edge and carries every port.
 
@@ -491,7 +492,7 @@ sign-off, because neither level's extraction sees the other's wires.
 Clocking
 --------
 
-``mx_clk`` is the only clock. The modes are ``func`` (1.111 ns) and ``shift``
+``mx_clk`` is the only clock. The modes are ``func`` (1.000 ns) and ``shift``
 (10 ns, scan_en high). The top's clock tree is built by script as an H-tree
 from the ``mx_clk`` pin to the sixteen tile clock pins, with its leaf buffers
 in the horizontal channels. The strip's registers hang on a branch matched to
@@ -585,7 +586,7 @@ and the receiving tile (times in ps):
 ============================================ ============= ================
 item                                         setup, SS     hold, FF
 ============================================ ============= ================
-period, uncertainty                          1111, 35      8
+period, uncertainty                          1000, 35      8
 driving tile, clock to output pin            at most 250   from 8 after its
                                                            own mean
 channel wire (at most 10 um)                 10            0
@@ -593,9 +594,15 @@ skew between the two tiles' mean arrivals    50            20
 derate on the unshared clock path            40            22
 input delay, east and north inputs           350           -41
 input delay, west inputs                     350           -99
-output delay                                 826           0
-left inside the receiving tile               726 - setup
+output delay                                 715           0
+left inside the receiving tile               615 - setup
 ============================================ ============= ================
+
+The input delay is the sum of the driving tile's 250 ps, the channel's 10 ps,
+the 50 ps of skew and the 40 ps of derate, and does not depend on the period.
+The output delay leaves the driving tile its 250 ps and the 35 ps of setup
+uncertainty, so it is the period less 285 ps (826 ps in release 1.2 at
+1.111 ns).
 
 For hold, a tile's own output hold check (output delay 0 at its mean clock
 arrival and 8 ps of uncertainty) keeps every output pin from changing before

@@ -82,7 +82,7 @@ handoff-sdc-check: handoff-sdc
 # worst output slack where op_ready holds it, and at op_ready's own endpoint in any case
 handoff-sdc-tests: $(HANDOFF_SDC)/mxu_func_ss.sdc
 	@mkdir -p $(HANDOFF_SDC)/bad
-	@sed '/\[get_ports op_ready\]/s/-max 610 /-max 630 /' $(HANDOFF_SDC)/mxu_func_ss.sdc > $(HANDOFF_SDC)/bad/mxu_func.sdc
+	@sed '/\[get_ports op_ready\]/s/-max 550 /-max 570 /' $(HANDOFF_SDC)/mxu_func_ss.sdc > $(HANDOFF_SDC)/bad/mxu_func.sdc
 	@if cmp -s $(HANDOFF_SDC)/mxu_func_ss.sdc $(HANDOFF_SDC)/bad/mxu_func.sdc; then \
 		echo "MISS: the op_ready budget was not found to change"; exit 1; fi
 	@$(call sdc_check,mxu,func,SS,$(HANDOFF_SDC)/bad/mxu_func.sdc,$(HANDOFF_SDC)/bad/mxu_func_SS.txt)

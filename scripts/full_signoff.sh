@@ -1,7 +1,8 @@
 #!/bin/bash
 # make signoff: every level to GDS with its views, the sign-off command at each level, the
 # project's own checks, then the hand-off. A step that fails is reported and the rest still run,
-# so that one call shows every miss; the exit status is 1 if any step failed.
+# so that one call shows every miss; the exit status is 1 if any step failed. SIGNOFF_FLAGS reaches
+# the sign-off command (--record, after a change that moves its figures).
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-8}
@@ -37,7 +38,7 @@ step top-layout make --no-print-directory top-final NUM_CORES="$jobs"
 
 # the sign-off command, tile first, since the top's run reads the tile's
 for level in mxu_tile mxu; do
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs"
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs" ${SIGNOFF_FLAGS:-}
   grep -E '^(FAIL|OPEN|ERROR) |^SIGNOFF|^figures' "$log/signoff-$level.log" | tee -a "$summary"
   # an open or partial verdict exits 0 but is no sign-off
   if ! grep -q "^SIGNOFF PASS $level:" "$log/signoff-$level.log"; then
