@@ -31,7 +31,65 @@ puts "clock: H-tree of [llength $tree::cells] buffers to [llength [tree::tile_pi
 # fast one; the match takes the mean of the two corners' gaps. Buffers go in front of the strip's
 # tree, or of the H-tree if the strip comes late, one at a time, until the gap is within half a
 # buffer's delay. The strip's mean moves with the arrival at the root of its tree, so only that pin
-# is timed again.
+# is timed again. Setup repair resizes the strip's clock gates, which moved the strip 13 ps later
+# at SS in one build, so the match runs again after it (flow/top_post_cts.tcl).
+namespace eval tree {
+  variable array_head clock_rows
+  variable inserted 0
+}
+
+proc tree::match_strip { strip_root registers } {
+  variable array_head
+  variable inserted
+  set block [ord::get_db_block]
+  foreach scene {slow fast} corner {ss ff} {
+    set insertion($scene) [tree::tile_figure $corner clock_insertion_ps]
+    if { $insertion($scene) eq "" } {
+      puts "clock: the tile's view gives no insertion delay at $corner; the strip is matched to the tile clock pins"
+      set insertion($scene) 0.0
+    }
+    set strip_offset($scene) [expr { [tree::mean [lmap pin $registers { tree::arrival $pin $scene }]] \
+      - [tree::arrival $strip_root $scene] }]
+  }
+  set step 10.0
+  set added 0
+  for { set round 0 } { $round < 40 } { incr round } {
+    foreach scene {slow fast} {
+      set pin_mean($scene) [tree::mean [lmap pin [tree::tile_pins] { tree::arrival $pin $scene }]]
+      set strip_mean($scene) [expr { [tree::arrival $strip_root $scene] + $strip_offset($scene) }]
+      set corner_gap($scene) [expr { $pin_mean($scene) + $insertion($scene) - $strip_mean($scene) }]
+    }
+    set gap [expr { ($corner_gap(slow) + $corner_gap(fast)) / 2 }]
+    if { $round > 0 && abs($gap - $last_gap) > 1.0 } {
+      set step [expr { abs($gap - $last_gap) }]
+    }
+    if { abs($gap) <= $step / 2 } {
+      break
+    }
+    set last_gap $gap
+    if { $gap > 0 } {
+      set loads {}
+      foreach iterm [[$block findNet clock_root_net] getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne $array_head } {
+          lappend loads $iterm
+        }
+      }
+      tree::delay clock_strip_delay_$inserted BUFx4_ASAP7_75t_L $loads
+    } else {
+      set array_head [tree::delay clock_array_delay_$inserted BUFx4_ASAP7_75t_L \
+        [list [[$block findInst $array_head] findITerm A]]]
+    }
+    incr inserted
+    incr added
+    estimate_parasitics -placement
+  }
+  foreach scene {slow fast} {
+    puts [format "clock: %d delay buffers added; at the %s corner strip mean %.1f ps, tile pins %.1f ps, tile insertion %.1f ps" \
+      $added $scene $strip_mean($scene) $pin_mean($scene) $insertion($scene)]
+  }
+  return $added
+}
+
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -39,51 +97,7 @@ estimate_parasitics -placement
 set first_load [lindex $strip_loads 0]
 set strip_root [[$first_load getInst] getName]/[[$first_load getMTerm] getName]
 set registers [tree::register_pins]
-foreach scene {slow fast} corner {ss ff} {
-  set insertion($scene) [tree::tile_figure $corner clock_insertion_ps]
-  if { $insertion($scene) eq "" } {
-    puts "clock: the tile's view gives no insertion delay at $corner; the strip is matched to the tile clock pins"
-    set insertion($scene) 0.0
-  }
-  set strip_offset($scene) [expr { [tree::mean [lmap pin $registers { tree::arrival $pin $scene }]] \
-    - [tree::arrival $strip_root $scene] }]
-}
-set step 10.0
-set inserted 0
-set array_head clock_rows
-for { set round 0 } { $round < 40 } { incr round } {
-  foreach scene {slow fast} {
-    set pin_mean($scene) [tree::mean [lmap pin [tree::tile_pins] { tree::arrival $pin $scene }]]
-    set strip_mean($scene) [expr { [tree::arrival $strip_root $scene] + $strip_offset($scene) }]
-    set corner_gap($scene) [expr { $pin_mean($scene) + $insertion($scene) - $strip_mean($scene) }]
-  }
-  set gap [expr { ($corner_gap(slow) + $corner_gap(fast)) / 2 }]
-  if { $round > 0 && abs($gap - $last_gap) > 1.0 } {
-    set step [expr { abs($gap - $last_gap) }]
-  }
-  if { abs($gap) <= $step / 2 } {
-    break
-  }
-  set last_gap $gap
-  if { $gap > 0 } {
-    set loads {}
-    foreach iterm [[$block findNet clock_root_net] getITerms] {
-      if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne $array_head } {
-        lappend loads $iterm
-      }
-    }
-    tree::delay clock_strip_delay_$inserted BUFx4_ASAP7_75t_L $loads
-  } else {
-    set array_head [tree::delay clock_array_delay_$inserted BUFx4_ASAP7_75t_L \
-      [list [[$block findInst $array_head] findITerm A]]]
-  }
-  incr inserted
-  estimate_parasitics -placement
-}
-foreach scene {slow fast} {
-  puts [format "clock: %d delay buffers; at the %s corner strip mean %.1f ps, tile pins %.1f ps, tile insertion %.1f ps" \
-    $inserted $scene $strip_mean($scene) $pin_mean($scene) $insertion($scene)]
-}
+tree::match_strip $strip_root $registers
 
 # legal places, and no later step to rebuild the tree
 detailed_placement

@@ -9,9 +9,19 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold repair at both corners, with the delay cells of flow/hold_cells.tcl
+# setup repair at both corners, the strip's match again, then hold repair with the delay cells of
+# flow/hold_cells.tcl
 source [file dirname [info script]]/hold_cells.tcl
-repair_timing_helper
+repair_timing_helper -setup
+if { [tree::match_strip $strip_root $registers] > 0 } {
+  detailed_placement
+  foreach name $tree::cells {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  set_dont_touch [concat $tree::cells $tree::nets]
+  estimate_parasitics -placement
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
