@@ -206,3 +206,77 @@ first cycles after reset, and found the three cases below.
        (specification, Tile port budgets).
      - sign-off hold of the tile, and flat timing
      - passes with the tile's sign-off
+
+Speed grade at 1.0 GHz
+----------------------
+
+The plan for the 1.0 GHz grade was reviewed against the requirements and
+release 1.2 as built, for faults in ordinary operation, at limits and mode
+changes, and against the budgets. Five cases were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - V1
+     - The top's worst functional path at 1.111 ns runs from ``scan_in[2]``
+       (500 ps input delay) into tile (2, 0)'s ``scan_in_e``, +34.9 ps,
+       most of it the tile's hold padding for the -99 ps west budget. At
+       1.000 ns it reads -76 ps, and -26 ps at 450 ps. No faster cell or
+       restructuring shortens a hold pad.
+     - high
+     - ``scan_in`` takes its own functional budget of 250 ps, because
+       ``scan_en`` is held low in functional mode and shift mode times the
+       chain at 10 ns. The limits state it with that reason.
+     - sign-off slack and port budgets of the top at 1.000 ns, both modes
+     - STATUS_V1
+   * - V2
+     - The strip's scan links ordered by distance to relieve M7 hold: the
+       112 um M7 net is the functional net from ``head_type[2]`` to the
+       decoder with a scan input as one load, so a new order moves the loss
+       to another register, and a distance order took about 1,300 hold
+       cells on the drain buffer's shift paths before.
+     - medium
+     - The chains keep their clock-gate order. The M7 hold margin of each
+       register is derived from its own input net's loss in the
+       filled-track timing, on the routed top, instead of one rate fitted
+       to one net.
+     - ``make m7-filled`` at 1.000 ns, and the strip's hold cells under 8%
+       of its cell area (``make measure-cells``)
+     - STATUS_V2
+   * - V3
+     - SLVT on every loop path: the loop holds 6,484 of the tile's 17,199
+       cells (37.7%) and the multiplier 1,283 more, against the 35% ceiling.
+       SLVT is only 15 to 19% faster at SS, and the loop must lose 10 to
+       11% of its delay.
+     - medium
+     - Restructured logic inside each stage is the main source of time.
+       SLVT only tops up the paths that still fail, counted against the
+       ceiling: synthesis maps in LVT alone and only the repairs place
+       SLVT (flow/vt_rule.tcl).
+     - placed and signed-off timing of the tile at 1.000 ns, and the SLVT
+       share (``make measure-cells``)
+     - STATUS_V3
+   * - V4
+     - A loop closed at 770 ps with sign-off slack near zero reads about
+       -9.6 ps with the reserved M7 tracks filled (the loop in tile (3, 1)
+       lost 9.6 ps in release 1.2's run).
+     - low
+     - The tile closes with at least 10 ps of setup slack at SS.
+     - ``make m7-filled``, setup at SS, and the tile's sign-off setup
+     - STATUS_V4
+   * - V5
+     - The strip's S2 registers and the inverters that drive column 0: the
+       -99 ps west hold budget counts 28 ps of their clock to pin, with
+       0.4 ps to spare. An SLVT cell there breaks the budget.
+     - medium
+     - They stay out of SLVT. The top's report at each stage stops the
+       flow if one of them is SLVT (flow/vt_rule.tcl).
+     - flat timing, hold at FF on the strip-to-tile paths
+     - STATUS_V5

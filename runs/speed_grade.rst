@@ -1,0 +1,127 @@
+Speed grade at 1.0 GHz
+======================
+
+Release 1.3 closes the block at ``mx_clk`` 1.000 ns in functional mode at SS
+(0.63 V, 100 C), with the same uncertainty, outline, pins, layers, reserved
+M7 tracks and function as release 1.2 at 1.111 ns. The functional port
+budgets scale with the cycle (operation stream and ``dr_ready`` 450 ps,
+``dr_data`` and ``dr_valid`` 500 ps, ``op_ready`` and status 550 ps),
+``scan_in`` takes 250 ps in functional mode, and the power goals are 6.5 mW a
+tile and 110.0 mW for the block at TT. The tile's input budget stays at
+350 ps and its output budget falls from 826 to 715 ps (specification, Tile
+port budgets).
+
+First run: release 1.2's RTL and flow at 1.000 ns
+-------------------------------------------------
+
+Commit b068e8c holds release 1.2's RTL and flow with the constraints of
+both levels at 1.000 ns. Both levels were built from it through the clock
+tree, global routing and detailed routing in one build folder, and sign-off
+was run on the routed layouts with ``--only slack,electrical`` (and
+``--only power`` on the tile). Synthesis maps the arithmetic by the clock, so
+it built wider carry networks for the shorter cycle and the naive loss of
+111 ps a stage did not appear.
+
+========================================= =========== ===========
+figure                                    tile        top
+========================================= =========== ===========
+synthesis, cells and estimate             14,807,     --
+                                          -3 ps
+setup WNS at placement (flow)             +36.2 ps    +205.2 ps
+setup WNS after the tree and repair       +1.4 ps     +17.3 ps
+setup WNS on global routes                +3.6 ps     +20.1 ps
+global-route overflow                     0           2
+SLVT share of cells on global routes      7.2%        0.3%
+sign-off setup at SS, func                +12.3 ps    +27.1 ps
+sign-off hold at FF, func                 +9.4 ps     +9.1 ps
+sign-off power at TT                      6.261 mW    strip 6.091 mW
+========================================= =========== ===========
+
+No endpoint of either level failed. With sixteen tiles the block would draw
+about 106.3 mW (16 x 6.261 + 6.091), against the goal of 110.0 mW. The tile's
+sign-off setup of +12.3 ps is close to the 10 ps that the filled M7 tracks
+take from the accumulate loop (design review, V4).
+
+Worst setup slack at SS by path class, from sign-off's endpoint list
+(``make slack-classes``), ps:
+
+=================== ======= ==================================================
+class               worst   worst path
+=================== ======= ==================================================
+tile E2             +12.3   ``e1_aligned[19]`` to ``e2_leading_zeros[5]``
+tile column path    +14.9   lane ``result[23]`` to the pair adder's
+                            ``stage_1_total[20]``
+tile multiplier     +18.6   ``m1_word[15]`` to ``m2_word[30]``
+tile E1             +24.9   ``m2_y_bank`` to ``e1_aligned[0]``
+tile ports          +79.9   ``dn_in_tag[0]`` to ``dn_out[54]``
+tile E3             +84.5   ``e2_leading_zeros[5]`` to ``bank_1[29]``
+tile scan           +102.2  the generator to ``scan_out_w``
+tile T0, feedthrough +598.6 ``ctl_q[0]`` to ``sel_line[0]``
+top ports           +27.1   ``op_type[2]`` to ``st_busy``
+top scan            +153.8  ``scan_in[2]`` to tile (2, 0)'s ``scan_in_e``
+strip S0            +161.2  ``head_valid`` to ``head_data[59]``
+strip drain buffer  +191.8  ``ptr_q[1]`` to ``dr_data[197]``
+strip S1            +449.8  ``rst_n`` to ``s1_ctl[6]``
+strip S2            +627.9  ``s1_data[253]`` to ``ab_out[637]``
+=================== ======= ==================================================
+
+The top's worst path at 1.111 ns, ``scan_in[2]`` into tile (2, 0)'s
+``scan_in_e`` (+34.9 ps at a 500 ps budget), reads +153.8 ps with the
+functional ``scan_in`` budget of 250 ps (design review, V1).
+
+Threshold voltage by rule
+-------------------------
+
+Synthesis had mixed SLVT into the netlist wherever its own estimate found a
+path short of the clock, and the repairs added more, so 7.2% of the tile's
+cells were SLVT on global routes. With SLVT kept out of synthesis
+(``SYNTH_DONT_USE`` in flow/kit.mk), SLVT enters only where a repair after
+placement, after the tree or on global routes swaps it onto a path that misses
+setup, and flow/vt_rule.tcl counts the share at every stage's report against
+the specification's 35%. It also stops the top's flow if a cell that drives
+tile column 0's west pins, an S2 register or its output inverter, is SLVT
+(design review, V5). That check was seen to fail once, on the routed top with
+one S2 register (``u_strip.ab_ctl_out[0]``) swapped to its SLVT twin, and the
+share check on a count of 35 in 100.
+
+On release 1.2's RTL at 1.000 ns, the tile built this way (commit 1c5a6b3)
+gave, against the first run:
+
+================================== ============ ============
+figure                             first run    LVT mapping
+================================== ============ ============
+synthesized cells                  14,807       15,585
+setup on global routes (flow)      +3.6 ps      +4.7 ps
+SLVT share on global routes        7.2%         0.4%
+cell area on global routes         2,411.4 um2  2,465.0 um2
+sign-off setup at SS               +12.3 ps     +21.1 ps
+sign-off hold at FF                +9.4 ps      +8.6 ps
+power at TT (sign-off)             6.261 mW     6.344 mW
+of which leakage at TT             0.0301 mW    0.0200 mW
+SLVT cells' leakage at TT          0.0135 mW    0.0019 mW
+================================== ============ ============
+
+The LVT netlist is larger, so its switching power rose by 0.095 mW while its
+leakage fell by a third. At SS, where leakage is about seven times the TT
+figure, the saving is larger. Sign-off's setup improved by 8.8 ps because
+synthesis no longer spent its SLVT cells on paths that the layout then saw
+differently, and the repairs put SLVT where the routed paths miss.
+
+The strip's branch of the clock tree
+------------------------------------
+
+The first top built on the LVT tile (``make measure`` on sign-off's
+parasitics) failed the skew split: the strip's flip-flops lay 53.3 ps outside
+the array's arrivals at SS, against 50 ps (36.2 ps in the first run). The
+clock figures of the tree step showed the cause. The strip's branch is matched
+to the array as the tree is built, but the setup repair that follows resizes
+the strip's clock gates and moved the strip's mean arrival 12.7 ps later at SS
+(5.8 ps in the first run), while the fast corner hardly moved. The match now
+runs again between setup and hold repair (flow/top_post_cts.tcl). On the same
+tile it added one delay buffer in front of the H-tree::
+
+    clock: 1 delay buffers added; at the slow corner strip mean 449.1 ps, tile pins 284.4 ps, tile insertion 157.7 ps
+    clock: 1 delay buffers added; at the fast corner strip mean 257.9 ps, tile pins 183.8 ps, tile insertion 87.0 ps
+
+and the strip then lay 24.0 ps outside at SS and 9.5 ps at FF, with top
+sign-off setup +69.9 ps and hold +8.8 ps at FF.
