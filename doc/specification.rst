@@ -524,15 +524,20 @@ last build, and up to 6 ps of fast-corner hold in a session that holds both
 corners).
 
 The last repair, on the routed top, works to 10 ps, and further for the
-registers fed over M7. The chip's L2 wires on the reserved M7 tracks can
-switch with the strip's signals, which takes their coupling away for hold.
-That moves the strip's clock pins by up to 6 ps at FF, and a net with a long
-M7 run loses more: 11 ps on one scan link of 112 um in release 1.2's first
-run. Every register whose data or scan input lies on a net with at least
-5 um of M7 therefore gets 0.2 ps of hold uncertainty for each um of M7 on
-that net, up to 16 ps more, in that repair alone. The strip's clock
-offset against the array follows the tile's insertion delay in its view, so it
-moves only when the tile is rebuilt with other content.
+strip's registers that lose hold to the reserved M7 tracks. The chip's L2
+wires on those tracks can switch with the strip's signals, which takes their
+coupling away for hold. That moves the strip's clock pins by up to 6 ps at FF,
+which the 10 ps cover, and speeds up nets with long M7 runs: one scan link of
+112 um lost 11 ps in release 1.2's first run. Before that repair, the routed
+top is therefore extracted with and without a wire on every reserved track,
+and the flat design is timed at FF on both, with data nets' coupling to
+those wires taken away and clock nets' kept. Each strip register's drop in
+worst hold slack becomes more hold uncertainty at its clock pin, in that
+repair alone. Paths into the tiles get none: they lost at most 1.9 ps
+against more than 80 ps of slack, and a margin at a tile's clock pin would
+pad every input of that tile. The strip's clock offset against the array
+follows the tile's insertion delay in its view, so it moves only when the tile
+is rebuilt with other content.
 
 Power
 -----

@@ -65,10 +65,14 @@ export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 # resistances, and fast-corner hold read in a session that holds both corners. The last repair, on
 # the routed top, takes its margin under a name of its own, because the flow drops
 # HOLD_SLACK_MARGIN before detailed routing. That margin is 10 ps, since the L2 wires on the held
-# M7 tracks move the strip's clock pins by up to 6 ps at FF, and the registers fed over M7 get more
+# M7 tracks move the strip's clock pins by up to 6 ps at FF. Each strip register adds the hold slack
+# that it loses at FF when those tracks are filled, timed flat with the routed tile
 # (flow/m7_hold_margin.tcl).
 export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_SLACK_MARGIN = 10
+export TILE_FINAL_DEF = $(PROJECT)/build/tile/final/mxu_tile.def
+export TILE_FINAL_NETLIST = $(PROJECT)/build/tile/final/mxu_tile.v
+export FUNC_SDC = $(PROJECT)/constraints/mxu_func.sdc
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
