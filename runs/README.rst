@@ -241,3 +241,14 @@ markers that stock blocks also show.
      - 0
      - 2,412.2 (tile), 2,427.0 (top)
      - release.rst, release_1_2_checks.rst
+   * - top, M7 hold margin per register and LVT hold cells in the routed repair (flow figures)
+     - ed4ca2a
+     - top
+     - GDS; m7-filled passes (hold at FF +4.3 ps after clock movement)
+     - +21.0
+     - 0
+     - +10.1
+     - not rerun
+     - 0
+     - 2,319.6
+     - top_m7_hold.rst
