@@ -13,14 +13,15 @@ estimate_parasitics -placement
 # flow/hold_cells.tcl
 source [file dirname [info script]]/hold_cells.tcl
 repair_timing_helper -setup
+unset_dont_touch [concat $tree::cells $tree::nets]
 if { [tree::match_strip $strip_root $registers] > 0 } {
   detailed_placement
   foreach name $tree::cells {
     [$block findInst $name] setPlacementStatus FIRM
   }
-  set_dont_touch [concat $tree::cells $tree::nets]
   estimate_parasitics -placement
 }
+set_dont_touch [concat $tree::cells $tree::nets]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
