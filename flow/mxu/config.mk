@@ -67,7 +67,7 @@ export TILE_FIGURES_FF = $(PROJECT)/build/tile/views/mxu_tile_ff_figures.txt
 # HOLD_SLACK_MARGIN before detailed routing. That margin is 10 ps, since the L2 wires on the held
 # M7 tracks move the strip's clock pins by up to 6 ps at FF. Each strip register adds the hold slack
 # that it loses at FF when those tracks are filled, timed flat with the routed tile
-# (flow/m7_hold_margin.tcl).
+# (flow/top_m7_hold_margin.tcl).
 export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_SLACK_MARGIN = 10
 export TILE_FINAL_DEF = $(PROJECT)/build/tile/final/mxu_tile.def
