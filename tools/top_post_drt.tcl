@@ -2,7 +2,7 @@
 # under the hold margin. laypnr's own repair on the routed top extracts, mends hold and setup,
 # routes the changes and extracts again.
 source [file dirname [info script]]/top_repair.tcl
-source [file dirname [info script]]/../flow/m7_hold_margin.tcl
+source [file dirname [info script]]/../flow/top_m7_hold_margin.tcl
 set m7_hold_report $::env(REPORTS_DIR)/5_2_route_m7_hold.txt
 m7_hold::apply $m7_hold_report
 
