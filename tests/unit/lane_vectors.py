@@ -230,6 +230,15 @@ def adder_vectors(rng):
     nearest(largest, fp32_of(Fraction(2) ** 103), "rne max + half ulp")
     nearest(largest, fp32_of(Fraction(2) ** 102), "rne max + quarter ulp")
 
+    # rounding that carries into the exponent
+    below_two = 0x3FFFFFFF
+    stochastic(below_two, bf16_of(Fraction(2) ** -13), bf16_of(Fraction(2) ** -13), 0xFFFF, "2 - 2^-23 + 2^-26, g=ffff")
+    stochastic(below_two, bf16_of(Fraction(2) ** -13), bf16_of(Fraction(2) ** -13), 0x0000, "2 - 2^-23 + 2^-26, g=0")
+    stochastic(below_two | 0x80000000, bf16_of(Fraction(2) ** -13), bf16_of(-Fraction(2) ** -13), 0xE000, "-2 + 2^-23 - 2^-26, g=e000")
+    stochastic(0x00FFFFFF, bf16_of(Fraction(2) ** -75), bf16_of(Fraction(2) ** -75), 0xFFFF, "2^-125 - 2^-149 + 2^-150, g=ffff")
+    nearest(below_two, fp32_of(Fraction(2) ** -23), "rne 2 - 2^-23 + half ulp")
+    nearest(0x7F7FFFFE, fp32_of(Fraction(2) ** 103), "rne max - ulp + half ulp")
+
     # special values
     nan_bf16 = 0x7FC1
     inf_bf16 = 0x7F80
@@ -487,6 +496,10 @@ def lane_scenario(rng):
     for a, b in ((0x7FC0, 0), (0x7F80, 0x8000), (0x0001, 0x7F80), (0x0040, 0x4000), (0x7F7F, 0x7F7F),
                  (0x0080, 0x0080), (0xFF7F, 0x7F7F), (0x8080, 0x3F80)):
         lane.product([(a, b)])
+    # significands at the edges of the two partial products
+    for a in (0x3F80, 0x3FFF, 0xBFD5, 0x3FAA):
+        for b in (0x3F80, 0x3F8F, 0x3FF0, 0xBFFF, 0x3F88, 0x3FF7):
+            lane.product([(a, b)])
     for _ in range(20):
         lane.product([(random_bf16(rng, 0, 255), random_bf16(rng, 0, 255)) for _ in range(5)])
 

@@ -72,6 +72,84 @@ module mxu_acc_adder_tb;
     .pass_out   (pass_out)
   );
 
+  // multiplier beside the adder: every significand pair, exponents and signs from a counter,
+  // and a seed pass every 61st cycle
+  logic [15:0] mul_a;
+  logic [15:0] mul_b;
+  logic        mul_pass;
+  logic        mul_sign;
+  logic [9:0]  mul_exponent;
+  logic [14:0] mul_fraction;
+  logic        mul_nan;
+  logic        mul_infinite;
+  logic        mul_zero;
+  logic [31:0] mul_raw;
+  int          mul_step = 0;
+
+  assign mul_a = {mul_step[3], 8'(mul_step * 37 + (mul_step >> 14)), mul_step[13:7]};
+  assign mul_b = {mul_step[9] ^ mul_step[2], 8'(mul_step * 101 + 7), mul_step[6:0]};
+  assign mul_pass = (mul_step % 61) == 0;
+
+  mxu_bf16_mul mul (
+    .clk      (clk),
+    .scan_en  (1'b0),
+    .load_m1  (1'b1),
+    .load_m2  (1'b1),
+    .pass     (mul_pass),
+    .a        (mul_a),
+    .b        (mul_b),
+    .sign     (mul_sign),
+    .exponent (mul_exponent),
+    .fraction (mul_fraction),
+    .nan      (mul_nan),
+    .infinite (mul_infinite),
+    .zero     (mul_zero),
+    .raw      (mul_raw)
+  );
+
+  function automatic logic [31:0] product_word(logic [15:0] a, logic [15:0] b, logic pass);
+    logic [15:0] product;
+    logic [9:0]  exponent;
+    logic        a_zero;
+    logic        b_zero;
+    logic        a_top;
+    logic        b_top;
+    logic        nan;
+    logic        infinite;
+    if (pass) begin
+      return {a, b};
+    end
+    product = {1'b1, a[6:0]} * {1'b1, b[6:0]};
+    exponent = {2'b00, a[14:7]} + {2'b00, b[14:7]} - 10'd127 + {9'd0, product[15]};
+    a_zero = a[14:7] == 8'h00;
+    b_zero = b[14:7] == 8'h00;
+    a_top = a[14:7] == 8'hFF;
+    b_top = b[14:7] == 8'hFF;
+    nan = (a_top && a[6:0] != 0) || (b_top && b[6:0] != 0) || (a_zero && b_top) || (a_top && b_zero);
+    infinite = !nan && (a_top || b_top);
+    return {a[15] ^ b[15], exponent, product[15] ? product[14:0] : {product[13:0], 1'b0},
+            nan, infinite, !nan && !infinite && (a_zero || b_zero), 3'b000};
+  endfunction
+
+  logic [31:0] mul_expected [2];
+  int          mul_checked = 0;
+  int          mul_errors = 0;
+
+  always @(posedge clk) begin
+    if (mul_step >= 2) begin
+      if (mul_raw !== mul_expected[1]) begin
+        mul_errors++;
+        if (mul_errors <= 20) begin
+          $display("MISMATCH product %0d: got %08h, expected %08h", mul_step - 2, mul_raw, mul_expected[1]);
+        end
+      end
+      mul_checked++;
+    end
+    mul_expected[1] <= mul_expected[0];
+    mul_expected[0] <= product_word(mul_a, mul_b, mul_pass);
+    mul_step <= mul_step + 1;
+  end
+
   // check in e3
   int errors = 0;
   int checked = 0;
@@ -97,6 +175,10 @@ module mxu_acc_adder_tb;
       index_in <= index_in + 1;
     end
     if (index_e2 == count) begin
+      if (mul_checked < 16384 || mul_errors != 0) begin
+        $display("multiplier: %0d products checked, %0d wrong", mul_checked, mul_errors);
+        errors += mul_errors + (mul_checked < 16384 ? 1 : 0);
+      end
       $display("%0d passed, %0d failed", checked - errors, errors);
       if (errors != 0) begin
         $error("accumulate adder: %0d mismatches", errors);
