@@ -204,10 +204,13 @@ Accumulate loop
 
 Bank k mod 3 is written at the end of E3 and read in E1 three cycles later by
 operand k + 3, so the loop E1-E2-E3 holds exactly three register stages and
-needs no forwarding. Its length cannot grow. At SS each stage has about 875 ps
-of logic after the scan flip-flop's clock-to-output (about 115 ps), its setup
-(about 35 ps), 35 ps of uncertainty and 5% derate. The bank select takes about
-70 ps of the first stage.
+needs no forwarding. Its length cannot grow. At SS each stage has about 770 ps
+of logic at 1.000 ns (875 ps at release 1.2's 1.111 ns) after the scan
+flip-flop's clock-to-output (about 115 ps), its setup (about 35 ps), 35 ps of
+uncertainty and 5% derate. The bank select takes about 70 ps of the first
+stage. Synthesis maps the loop in LVT, and the tile closes with at least
+10 ps of setup slack at SS, which the timing with the reserved M7 tracks
+filled takes from it.
 
 Merge
 ~~~~~
@@ -638,4 +641,8 @@ test. Release 1.1 was such a change, made as an ECO on the release 1.0.1
 database, in which a first operand while a product is open sets ``st_error``
 (section Banks and merge). From release 1.2 it is part of the RTL and the
 testbench, and every level is built from them. Release 1.1's database is
-rebuilt from its own commit, cbbe4d0.
+rebuilt from its own commit, cbbe4d0. Release 1.3, the 1.0 GHz grade, keeps
+release 1.2's RTL: restructured logic in the multiplier and the accumulate
+loop was tried and gave no setup at sign-off once synthesis mapped in LVT
+(run record Speed grade at 1.0 GHz). Release 1.2's database is rebuilt from
+its own commit, 4abc060.

@@ -125,3 +125,74 @@ tile it added one delay buffer in front of the H-tree::
 
 and the strip then lay 24.0 ps outside at SS and 9.5 ps at FF, with top
 sign-off setup +69.9 ps and hold +8.8 ps at FF.
+
+Hold margin of registers fed over M7
+------------------------------------
+
+The routed top's last hold repair had given each register on a net with M7
+wires 0.2 ps of hold uncertainty for each um of M7, a rate fitted to one scan
+link. It now times the routed top at FF with and without a wire on every
+reserved M7 track and gives each strip register its own loss, and it takes
+only the LVT HB cells, as every other hold repair does. On one top the
+strip's hold cells fell from 2,552 (7.40% of its cell area, 1,402 of them
+RVT) to 1,446 (4.83%, none RVT), and ``make m7-filled`` read hold at FF
++4.3 ps after clock movement (run record Top: M7 hold margin per register,
+and design review V2).
+
+Accumulate loop and multiplier
+------------------------------
+
+With the LVT mapping the tile's worst classes at sign-off were the
+multiplier (+21.1 ps), the column path (+24.2 ps), E2 (+25.9 ps) and E1
+(+28.9 ps), all above the 10 ps that the filled M7 tracks take (design
+review, V4). Restructured logic was tried in each stage that the paths
+named, each judged on the tile's global routes (flow figures, power by the
+flow's estimate on the workload's activity) against the unchanged RTL on the
+same flow (setup +3.6 ps, 6.407 mW, with synthesis still mixing SLVT):
+
+======================================= ========= ======== ===========================
+change                                  setup     power    result
+                                        (flow)    (est.)
+======================================= ========= ======== ===========================
+M1 registers two 8x4 partial products,  +5.3 ps   6.526 mW M2 +2.2 to +63.3 ps, but
+M2 adds them                                               0.12 mW more (wider M1
+                                                           registers, buffers on the
+                                                           forward registers); dropped
+E3 builds both rounding outcomes'       +15.9 ps  --       237 more cells; cut back to
+result words beside the shift                              the range checks alone
+E3 range checks of both exponents       +12.9 ps  6.562 mW with the 8x4 split
+ahead of the round
+M2 forms the exponent plus one beside   +5.5 ps   6.412 mW kept for sign-off, below
+the product, the top bit selects                           (with the E3 range checks)
+E2 leading-zero anticipator, corrected  +3.0 ps   --       480 more cells; the 43-bit
+in E2                                                      add stays the long pole
+E2 anticipator, corrected in E3         +9.7 ps   --       855 more cells; dropped
+carry-save multiplier, M2 adds two      +9.9 ps   --       M2 +19.5 ps, SLVT 5.3%;
+words                                                      dropped
+======================================= ========= ======== ===========================
+
+Unrelated classes moved by up to 12 ps between these runs, so one run per
+variant resolves differences of about 10 ps at best. The kept pair (M2
+exponent select and E3 range checks) was then built with the LVT mapping and
+routed, and sign-off compared with the unchanged RTL on the same flow:
+
+========================== ================= =================
+figure (sign-off)          unchanged RTL     M2 select, E3
+                                             range checks
+========================== ================= =================
+setup at SS, tile          +21.1 ps          +20.8 ps
+worst class                multiplier        E2
+multiplier class           +21.1 ps          +25.7 ps
+E2 class                   +25.9 ps          +20.8 ps
+E3 class                   +74.0 ps          +46.7 ps
+hold at FF                 +8.6 ps           +8.0 ps
+power at TT                6.344 mW          6.371 mW
+========================== ================= =================
+
+The change gave no setup at sign-off and cost 0.027 mW a tile, so the RTL
+is unchanged from release 1.2: no restructuring paid at this clock once
+synthesis mapped in LVT, and the loop closes with more than the 10 ps that
+V4 asks for. The unit benches keep the checks that were written for these
+trials (every significand pair through the multiplier, products at the
+edges of the significand and rounding carries into the exponent), since
+they hold for the unchanged RTL too.
