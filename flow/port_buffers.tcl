@@ -47,7 +47,8 @@ puts "port buffers: [llength $buffered] inputs meet logic"
 # output drivers
 # An output pin is driven by its register's output inverter. With inverters of drive 1 the tile's
 # view read the drain outputs' hold 10 ps optimistic at SS against flat timing, since such a driver's
-# delay follows the load that each extraction gives the pin. Every output inverter has drive 3.
+# delay follows the load that each extraction gives the pin, and LVT inverters of drive 3 read 11.9 ps.
+# Every output inverter has drive 5.
 set resized 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -59,10 +60,10 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set inst [$iterm getInst]
-    if { [regexp {^INVx[12]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour] } {
-      replace_cell [get_cells [$inst getName]] INVx3_ASAP7_75t_$flavour
+    if { [regexp {^INVx[1-4]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour] } {
+      replace_cell [get_cells [$inst getName]] INVx5_ASAP7_75t_$flavour
       incr resized
     }
   }
 }
-puts "port drivers: $resized output inverters set to drive 3"
+puts "port drivers: $resized output inverters set to drive 5"
