@@ -235,7 +235,7 @@ changes, and against the budgets. Five cases were shown.
        ``scan_en`` is held low in functional mode and shift mode times the
        chain at 10 ns. The limits state it with that reason.
      - sign-off slack and port budgets of the top at 1.000 ns, both modes
-     - STATUS_V1
+     - passes: release 1.3's top sign-off at 1.000 ns in both modes (setup +52.3 ps), the path reads +166.8 ps
    * - V2
      - The strip's scan links ordered by distance to relieve M7 hold: the
        112 um M7 net is the functional net from ``head_type[2]`` to the
@@ -249,7 +249,7 @@ changes, and against the budgets. Five cases were shown.
        to one net.
      - ``make m7-filled`` at 1.000 ns, and the strip's hold cells under 8%
        of its cell area (``make measure-cells``)
-     - STATUS_V2
+     - passes: with the tracks filled, hold at FF +3.5 ps after clock movement; the strip's hold cells 4.24% of its cell area (release 1.3)
    * - V3
      - SLVT on every loop path: the loop holds 6,484 of the tile's 17,199
        cells (37.7%) and the multiplier 1,283 more, against the 35% ceiling.
@@ -262,7 +262,7 @@ changes, and against the budgets. Five cases were shown.
        SLVT (flow/vt_rule.tcl).
      - placed and signed-off timing of the tile at 1.000 ns, and the SLVT
        share (``make measure-cells``)
-     - STATUS_V3
+     - passes: tile setup +23.3 ps at sign-off with SLVT 0.4% of the tile's cells and 0.4% of the strip's (release 1.3); no restructuring paid (run record Speed grade at 1.0 GHz)
    * - V4
      - A loop closed at 770 ps with sign-off slack near zero reads about
        -9.6 ps with the reserved M7 tracks filled (the loop in tile (3, 1)
@@ -270,7 +270,7 @@ changes, and against the budgets. Five cases were shown.
      - low
      - The tile closes with at least 10 ps of setup slack at SS.
      - ``make m7-filled``, setup at SS, and the tile's sign-off setup
-     - STATUS_V4
+     - passes: tile setup +23.3 ps at sign-off, and +12.8 ps at SS with the tracks filled after clock movement (release 1.3)
    * - V5
      - The strip's S2 registers and the inverters that drive column 0: the
        -99 ps west hold budget counts 28 ps of their clock to pin, with
@@ -279,4 +279,4 @@ changes, and against the budgets. Five cases were shown.
      - They stay out of SLVT. The top's report at each stage stops the
        flow if one of them is SLVT (flow/vt_rule.tcl).
      - flat timing, hold at FF on the strip-to-tile paths
-     - STATUS_V5
+     - passes: no SLVT cell on those drivers at any stage (release 1.3); flat hold at FF on the neighbour paths +18.6 ps

@@ -2,29 +2,37 @@ Integration notes
 =================
 
 Mortar-MXU is delivered as one hardened block, ``mxu``, built on ASAP7 for
-``mx_clk`` at 1.111 ns at SS (0.63 V, 100 C). The block contains sixteen
+``mx_clk`` at 1.000 ns at SS (0.63 V, 100 C). The block contains sixteen
 instances of the hardened tile ``mxu_tile`` in a 4x4 array and a control strip
 of standard cells along its west edge, which carries every port. The core
 places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.2 (commit 4abc060), the power revision, and its
+The current release is 1.3 (commit 502578f), the 1.0 GHz grade, and its
 hand-off is built from its own commit by ``make signoff`` there, into
-``build/handoff``. Release 1.1 (commit cbbe4d0) builds its hand-off into
-``build/eco/handoff`` from its own commit. These notes give release 1.2's
-figures from its final run. What changes for the core against release 1.1:
+``build/handoff``. It replaces release 1.2 (commit 4abc060, 900 MHz), which
+still builds its own hand-off from its commit. These notes give release
+1.3's figures from its release run. What changes for the core against
+release 1.2:
 
-* Power at TT on the workload run is 95.93 mW for the block, against
-  108.78 mW in release 1.1 (5.640 mW a tile, 5.70 mW in the strip).
-* The behaviour that release 1.1 added as an ECO, ``st_error`` set by an
-  operand marked first while a product is open, is built from the RTL.
-  Nothing else changes at the ports.
-* Every layer of the tile and of the block is new. The block's abstract keeps
-  every pin where it was, and the reserved M7 tracks stay open. The block's
-  Liberty views, netlist, parasitics and GDS are new, and so are the clock
-  figures below (insertion delay 405 ps at SS on the mean, against 375 ps in
-  release 1.1).
+* ``mx_clk`` runs at 1.000 ns in functional mode (1.111 ns before). Shift
+  mode stays at 10 ns.
+* The functional port budgets scale with the cycle: 450 ps of input delay on
+  the operation stream, ``mx_rst_n`` and ``dr_ready`` (500 ps before), 500 ps
+  of output delay on the drain (555 ps), 550 ps on ``op_ready`` and the
+  status outputs (610 ps), and 250 ps on ``scan_in``, which carries no data
+  in functional mode (see Port budgets).
+* The insertion delay is 429 ps at SS and 263 ps at FF on the
+  mean (405 ps and 249 ps before).
+* Power at TT on the workload run is 107.65 mW for the block (goal
+  110.0 mW), 6.337 mW a tile and 6.25 mW in the strip (95.93, 5.640
+  and 5.70 mW at 900 MHz).
+* The block's Liberty views at SS, TT and FF, its netlist, parasitics, GDS
+  and the hand-off constraints are new and timed at 1.000 ns. The abstract
+  keeps every pin where it was, and the reserved M7 tracks stay open. The
+  function and the cycle behaviour at every port are release 1.2's, from the
+  same RTL.
 
 Block
 -----
@@ -193,27 +201,28 @@ their netlists and parasitics.
      - SIGNOFF PASS
      - PASS
    * - setup at SS, functional
-     - +17.2 ps
-     - +34.9 ps
-     - +17.2 ps
+     - +23.3 ps
+     - +52.3 ps
+     - +23.3 ps
    * - hold at SS, functional
-     - +25.1 ps
-     - +20.5 ps
-     - +15.3 ps
+     - +25.9 ps
+     - +20.9 ps
+     - +18.4 ps
    * - hold at FF, functional
+     - +8.9 ps
      - +9.2 ps
-     - +9.0 ps
-     - +9.0 ps
+     - +8.9 ps
    * - setup at SS, shift
-     - +8,906 ps
-     - +6,424 ps
+     - +86.3 ps (outputs, 285 ps as in functional mode)
+     - +6,398 ps
      - not timed
 
 On the 48 neighbour pairs alone (tile to tile, strip to tile, tile to strip
-and the scan turns) the flat timing gives +437.5 ps of setup at SS, +15.3 ps
-of hold at SS and +19.1 ps of hold at FF. The top's worst setup path runs from
-``scan_in[2]`` at its 500 ps input budget into tile (2, 0)'s ``scan_in_e``,
-whose hold padding inside the tile counts as setup time in the tile's view.
+and the scan turns) the flat timing gives +316.0 ps of setup at SS, +18.4 ps
+of hold at SS and +18.6 ps of hold at FF. The top's worst setup path runs from
+``op_type[1]`` at its 450 ps input budget into the operation port's clock
+gate. Release 1.2's worst, ``scan_in[2]`` into tile (2, 0)'s ``scan_in_e``,
+reads +166.8 ps at the functional ``scan_in`` budget of 250 ps.
 
 Clock
 -----
@@ -238,33 +247,35 @@ block, over all 44,191 flip-flops, with sign-off's parasitics.
      - FF
      - limit
    * - insertion delay, mean (least to most)
-     - 405.1 (390.7 to 455.2)
-     - 249.2 (238.8 to 270.4)
+     - 429.3 (414.5 to 459.2)
+     - 263.1 (246.1 to 272.7)
      - about 500 at SS planned
    * - skew over every flip-flop of the tiles and the strip
-     - 64.5
-     - 31.6
+     - 44.7
+     - 26.6
      - 100
    * - skew inside a tile, worst tile
-     - 12.1
-     - 11.4
+     - 17.0
+     - 11.3
      - 30
    * - skew between the sixteen tile clock pins
      - 4.4
-     - 3.5
+     - 3.3
      - 20
    * - strip flip-flops outside the array's arrivals
-     - 40.4
-     - 11.2
+     - 19.7
+     - 8.2
      - 50
    * - port registers off the mean arrival at the top's registers
        (sign-off)
-     - 12.0
-     - 15.2
-     - 55.6
+     - 12.2
+     - 14.0
+     - 50
 
-The clock slew at every register clock pin is at most 37.9 ps at TT in the
-top and 38.4 ps in the tile, against sign-off's limit of 60 ps. Both levels'
+The clock slew at every register clock pin is at most 32.1 ps at TT in the
+top and 38.9 ps in the tile, against sign-off's limit of 60 ps. The strip's
+branch is matched to the array once the tree is built and again after setup
+repair, which resizes the strip's clock gates. Both levels'
 trees aim at 55 ps at SS with buffers of drive 2 to 4, which costs less power
 than release 1.1's sharper trees.
 
@@ -427,16 +438,16 @@ the two levels add. Sign-off gives each drop as a share of 0.7 V.
      - VSS
    * - tile, at its 66 via-stack points a rail
      - 1.0%
-     - 0.243% (1.70 mV)
-     - 0.245% (1.71 mV)
+     - 0.229% (1.60 mV)
+     - 0.236% (1.65 mV)
    * - top, at the 48 bumps a rail, five points a bump
      - 2.0%
-     - 0.767% (5.37 mV)
-     - 0.854% (5.98 mV)
+     - 0.892% (6.24 mV)
+     - 0.959% (6.71 mV)
    * - block, both levels added
      - 3%
-     - 1.01%
-     - 1.10%
+     - 1.12%
+     - 1.20%
 
 Reserved M7 tracks
 ------------------
@@ -457,10 +468,10 @@ section Reserved M7 tracks). The coupling to these wires counts twice for
 setup and not at all for hold. Each of the 2,000 worst paths of a check then
 loses the largest movement of its own clock pins under the wires, and the
 paths beyond them lose twice the largest movement of any clock pin. Port paths
-are included, with their budgets held fixed. In release 1.2's final run the
-wires add 3,196.5 fF of coupling to 3,646 data nets and 39.6 fF to 142 clock
-nets of the top, and 111.9 fF to 1,994 data nets and 6.6 fF to 54 clock nets of the
-tile.
+are included, with their budgets held fixed. In release 1.3's run the
+wires add 3,282.3 fF of coupling to 3,483 data nets and 33.8 fF to 148 clock
+nets of the top, and 121.3 fF to 2,160 data nets and 5.4 fF to 54 clock nets
+of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -472,33 +483,33 @@ tile.
      - worst path with its clock movement
      - verdict
    * - setup at SS
-     - +16.2 ps
-     - +16.3 ps
-     - +7.6 ps (+16.3 ps less 8.7 ps), inside the accumulate loop of
-       ``u_tile_3_1``
+     - +22.0 ps
+     - +21.9 ps
+     - +12.8 ps (+21.9 ps less 9.1 ps), from a lane's ``result`` to the
+       column path's pair adder in ``u_tile_3_1``
      - pass
    * - hold at SS
-     - +16.5 ps
-     - +19.3 ps
-     - +13.8 ps (+19.3 ps less 5.5 ps), from ``u_tile_1_0``'s drain output
-       to the strip's drain buffer
+     - +19.4 ps
+     - +23.5 ps
+     - +16.8 ps (+26.4 ps less 9.6 ps), inside a lane of ``u_tile_3_1``
      - pass
    * - hold at FF
-     - +9.2 ps
-     - +8.8 ps
-     - +3.0 ps (+10.5 ps less 7.5 ps), between two registers of the
-       strip's S1 stage
+     - +8.9 ps
+     - +8.7 ps
+     - +3.5 ps (+9.2 ps less 5.7 ps), inside the accumulate adder of
+       ``u_tile_3_1``
      - pass
 
-The paths beyond the 2,000 listed keep +24.9 ps of setup at SS, +19.1 ps of
-hold at SS and +3.7 ps of hold at FF. Port paths take their budgets from the
+The paths beyond the 2,000 listed keep +39.6 ps of setup at SS, +22.6 ps of
+hold at SS and +5.7 ps of hold at FF. Port paths take their budgets from the
 strip's register nearest the strip's mean clock arrival, as sign-off does. The
 clock movement is a bound, and it is pessimistic where the launch and capture
 clocks share part of the tree, since one L2 wire cannot be in two states under
 one clock edge. Release 1.2's first run missed hold at FF (-2.8 ps) on a
 scan link whose net runs 112 um on M7, because the top's hold repair kept
-6 ps. The last repair of the top now works to 10 ps, and further for the
-registers fed over M7 (Mortar-MXU specification, section Clocking).
+6 ps. The last repair of the top now works to 10 ps, and further for each
+strip register by its own loss with the tracks filled (Mortar-MXU
+specification, section Clocking).
 
 ``make l2-trial`` routes a wire on every reserved track over the block's
 abstract alone. It places ``mxu.lef`` in a die 2.304 um larger on every side,
@@ -528,8 +539,8 @@ The core may take the tile views to read at most 10 ps optimistic (Liberty
 slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
 largest on the scan turn at the east margin, where both registers lie in one
 tile and a Liberty cell cannot credit the clock path that they share inside
-it. Between tiles the views read pessimistic by up to about 21 ps for setup.
-Release 1.2's views give these differences, Liberty slack less flat slack:
+it. Between tiles the views read pessimistic by up to about 20 ps for setup.
+Release 1.3's views give these differences, Liberty slack less flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -541,40 +552,41 @@ Release 1.2's views give these differences, Liberty slack less flat slack:
      - scan turn (4)
      - verdict
    * - setup at SS
-     - -20.5 to -7.7 ps
-     - -2.7 to +3.3 ps
-     - -31.8 ps
+     - -20.4 to -3.8 ps
+     - -3.8 to +3.1 ps
+     - -27.0 ps
      - pass
    * - setup at TT
-     - -13.2 to -5.4 ps
-     - -1.7 to +2.0 ps
-     - -21.8 ps
+     - -13.5 to -3.9 ps
+     - -2.8 to +1.6 ps
+     - -18.8 ps
      - pass
    * - setup at FF
-     - -8.4 to -4.0 ps
-     - -1.0 to +1.0 ps
-     - -15.7 ps
+     - -9.7 to -2.3 ps
+     - -1.9 to +0.2 ps
+     - -14.0 ps
      - pass
    * - hold at SS
-     - +0.9 to +5.7 ps
-     - -2.3 to +5.0 ps
-     - -23.5 ps
+     - +0.6 to +2.8 ps
+     - -2.6 to +2.6 ps
+     - -13.6 ps
      - pass
    * - hold at TT
-     - -0.3 to +1.9 ps
-     - -1.4 to +2.9 ps
-     - -16.2 ps
+     - +0.0 to +1.8 ps
+     - -1.5 to +1.7 ps
+     - -9.9 ps
      - pass
    * - hold at FF
-     - -0.1 to +2.7 ps
-     - -1.0 to +2.0 ps
-     - -12.0 ps
+     - -0.1 to +1.3 ps
+     - -1.8 to +1.9 ps
+     - -7.6 ps
      - pass
 
-The views read at most 5.7 ps optimistic. For setup at SS they read the scan
-turns 31.8 ps pessimistic, which gives the core less slack than the layout
-has, never more. The tile's outputs are driven by inverters of drive 3: with
-drive 1 a drain output's hold read 10.3 ps optimistic at SS, because a weak
+The views read at most 3.1 ps optimistic. For setup at SS they read the scan
+turns 27.0 ps pessimistic, which gives the core less slack than the layout
+has, never more. The tile's outputs are driven by inverters of drive 5: with
+drive 1 a drain output's hold read 10.3 ps optimistic at SS in release 1.1's
+development, and with LVT inverters of drive 3 11.9 ps, because a weak
 driver's delay follows the load that each extraction gives the pin.
 
 Block views
@@ -600,7 +612,7 @@ at most 15 ps pessimistic. They are written from sign-off's parasitics, the
 ones that the hand-off carries, after the top's sign-off run. Written from the
 layout tool's own extraction, as up to release 1.2's first run, they read
 12.4 ps optimistic at SS on ``dr_data[61]``, because the two extractions alone
-moved the flat port slacks by -9.5 to +8.1 ps. Release 1.2's final run gave:
+moved the flat port slacks by -9.5 to +8.1 ps. Release 1.3's run gave:
 
 .. list-table::
    :header-rows: 1
@@ -611,30 +623,34 @@ moved the flat port slacks by -9.5 to +8.1 ps. Release 1.2's final run gave:
      - most pessimistic
      - verdict
    * - SS
-     - +3.2 ps, earliest clock to ``scan_out[3]``
-     - -5.6 ps, setup of ``op_valid``
+     - +3.8 ps, earliest clock to ``scan_out[0]``
+     - -8.4 ps, hold of ``op_data[70]``
      - pass
    * - TT
-     - +2.0 ps, earliest clock to ``scan_out[2]``
-     - -3.1 ps, setup of ``op_valid``
+     - +2.5 ps, earliest clock to ``scan_out[2]``
+     - -8.1 ps, hold of ``op_data[104]``
      - pass
    * - FF
-     - +1.3 ps, hold at ``scan_in[2]``
-     - -2.4 ps, setup of ``op_valid``
+     - +1.5 ps, earliest clock to ``scan_out[3]``
+     - -7.4 ps, hold of ``op_data[120]``
      - pass
 
+On 93bf0b4's layouts, before the output inverters had drive 5, the setup of
+``op_data[0]`` read 16.7 ps pessimistic at SS, over the 15 ps allowed; those
+inputs run about 80 um from their pins to the operation port, and their
+reading moves with the top's placement.
+
 The top's outputs have no buffers, so each is driven by its register's
-inverter alone, whose delay follows the load that the extraction gives the
-pin; the views and the flat timing now read the same extraction.
+inverter alone, of drive 5, whose delay follows the load that the extraction
+gives the pin; the views and the flat timing read the same extraction.
 
 Shift mode gives the same figures at each corner. A view with one arc moved by
 20 ps, the FF view given as the SS one, a view with a port missing and one
 with a port's arcs removed each fail the check.
 
 The views' own session, in ``build/top/views``, reports a worst hold slack of
-+7.3 ps at FF in release 1.2's final run, against sign-off's +9.0 ps (release
-1.1: +2.1 ps against +6.1 ps). That figure is of the session, not of the
-view. The session reads no driving cell, which cost 2.1 ps on the worst input
++9.2 ps at FF in release 1.3's run, equal to sign-off's (release 1.2: +7.3 ps
+against +9.0 ps). That figure is of the session, not of the view. The session reads no driving cell, which cost 2.1 ps on the worst input
 path in release 1.1. Since release 1.2's final run it reads sign-off's
 parasitics before its constraints, so its reference flip-flop for the port
 budgets is picked as in sign-off's sessions. The Liberty arcs do not depend on
@@ -643,10 +659,11 @@ the budgets, and the comparison above times the views themselves.
 Known limits and open items
 ---------------------------
 
-Release 1.2 is signed off and is the current release: one ``make signoff``
-from a clean checkout of 4abc060 passed every step, and ``signoff run
---release`` passed on both levels. The release record in the project's runs
-gives the verdict lines of each release build.
+Release 1.3 is the current release: one ``make signoff`` from a
+clean clone of f89f1a0 passed every step, ``signoff run --release`` passed on
+both levels, and 502578f adds the figures that run recorded. The
+release record in the project's runs gives the verdict lines of each release
+build.
 
 .. list-table::
    :header-rows: 1
@@ -655,25 +672,21 @@ gives the verdict lines of each release build.
    * - item
      - status
    * - timing with the reserved M7 tracks filled
-     - Passes in release 1.2's final run (hold at FF +3.0 ps after the clock
-       movement); the first run read -2.8 ps. The bound on the clock
-       movement is pessimistic where launch and capture share part of the
-       tree.
+     - Passes in release 1.3's run (setup at SS +12.8 ps, hold at FF +3.5 ps after the clock movement). The bound on the clock movement is
+       pessimistic where launch and capture share part of the tree.
    * - L2 wires over the block
      - All 1,631 reserved tracks route in detail over the abstract. The trial
        routes no chip net beside them, does not take the wires up to M8, and
        runs the global step without capacity limits.
    * - block Liberty views
-     - Written from sign-off's parasitics; at most 3.2 ps optimistic and
-       5.6 ps pessimistic in release 1.2's final run.
+     - Written from sign-off's parasitics; at most 3.8 ps optimistic and 8.4 ps pessimistic in release 1.3's run.
    * - tile Liberty views
      - The views read up to 31.8 ps pessimistic on the four scan turns, within
        the 40 ps allowed.
    * - constraints
      - The hand-off files name their reference flip-flop, one file a mode
        and corner, and source nothing. Every endpoint's slack matches
-       sign-off's within 0.01 ps; that comparison (94ddf6c) is newer than
-       the release commit and was run on its layouts.
+       sign-off's within 0.01 ps in release 1.3's run.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
        their condition.
    * - parasitics
@@ -699,7 +712,9 @@ gives the verdict lines of each release build.
        a workload run without cell delays, so glitch power is left out. No
        dynamic drop or electromigration analysis was run.
    * - hold margin
-     - The top's last hold repair works to 10 ps past zero, with up to 16 ps
-       more for registers fed over M7, and in release 1.2's final run its
-       worst hold at FF at sign-off was +9.0 ps. The strip's hold cells take
-       7.57% of its cell area, against the limit of 8%.
+     - The top's last hold repair works to 10 ps past zero, and each strip
+       register whose hold the reserved M7 tracks shorten gets its own loss
+       on top, from timing of the routed top with and without those tracks
+       filled. In release 1.3's run the worst hold at FF at sign-off was
+       +9.2 ps, and the strip's hold cells take 4.24% of its cell area
+       (7.57% in release 1.2), all of them LVT.

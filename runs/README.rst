@@ -252,3 +252,91 @@ markers that stock blocks also show.
      - 0
      - 2,319.6
      - top_m7_hold.rst
+   * - speed grade, first run: release 1.2's RTL and flow at 1.000 ns (sign-off --only slack)
+     - b068e8c
+     - tile
+     - GDS
+     - +12.3
+     - 0
+     - +9.4
+     - 0
+     - not run
+     - 2,411.4 (global routes)
+     - speed_grade.rst
+   * - speed grade, first run, top on that tile (sign-off --only slack)
+     - b068e8c
+     - top
+     - GDS
+     - +27.1
+     - 0
+     - +9.1
+     - 2
+     - not run
+     - 2,384.6 (flow)
+     - speed_grade.rst
+   * - tile mapped in LVT, SLVT by repair alone (sign-off --only slack, power)
+     - 1c5a6b3
+     - tile
+     - GDS
+     - +21.1
+     - 0
+     - +8.6
+     - 0
+     - not run
+     - 2,465.0 (global routes)
+     - speed_grade.rst
+   * - top on the LVT tile: strip 53.3 ps outside the array's arrivals at SS (make measure)
+     - 1c5a6b3
+     - top
+     - GDS
+     - +44.0
+     - 0
+     - +7.1
+     - 31
+     - not run
+     - 2,408.9 (flow)
+     - speed_grade.rst
+   * - top with the strip's second clock match (strip 24.0 ps outside at SS)
+     - 6bae0b0
+     - top
+     - GDS
+     - +69.9
+     - 0
+     - +8.8
+     - 26
+     - not run
+     - 2,398.5 (flow)
+     - speed_grade.rst
+   * - tile with the M2 exponent select and E3 range checks (not kept)
+     - 0225ef1
+     - tile
+     - GDS
+     - +20.8
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - 2,473.6 (global routes)
+     - speed_grade.rst
+   * - release 1.3 candidate, recorded (sign-off --record, full)
+     - 93bf0b4
+     - tile, top
+     - GDS
+     - +21.1 (tile), +69.4 (top)
+     - 0
+     - +8.6, +8.9
+     - 0, 26
+     - 0
+     - 2,465.1 (tile), 2,372.3 (top)
+     - speed_grade.rst
+   * - release 1.3: make signoff from a clean clone, sign-off recording, then --release at both levels
+     - f89f1a0
+     - tile, top
+     - GDS, hand-off
+     - +23.3 (tile), +52.3 (top)
+     - 0
+     - +8.9, +9.2
+     - 0, 17
+     - 0
+     - 2,465.6 (tile), 2,353.8 (top)
+     - release.rst

@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.0 GHz grade of release 1.2, on the same RTL
+(runs/speed_grade.rst). A clean clone of f89f1a0, with an empty build folder
+and the locked limits beside it, ran ``make signoff`` once at 8 threads with
+``SIGNOFF_FLAGS=--record``, so that sign-off wrote the run's own figures into
+runs/signoff.csv (the committed file held those of 93bf0b4's layouts, which
+the drive-5 output inverters changed). Every step passed::
+
+    commit f89f1a03f0ab261f0ede94fb6e9a3248931c414f, 8 threads, started 2026-12-25 13:10 UTC
+    PASS  tile-layout  81 s
+    PASS  top-layout  250 s
+    PASS  signoff-mxu_tile  620 s
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  signoff-mxu  1750 s
+    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  block-views  7 s
+    PASS  measure  1025 s
+    PASS  scan-shift  4 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  1389 s
+    PASS  check-block-lef  1 s
+    PASS  view-match  674 s
+    PASS  block-view-match  737 s
+    PASS  handoff-sdc-check  84 s
+    PASS  l2-trial  0 s
+    PASS  handoff  1 s
+    ended 2026-12-25 15:01 UTC
+    every step passed
+
+``signoff run --release`` ran on the tile beside ``make signoff``'s own
+checks, once the top's sign-off had ended, and on the top beside the last of
+those checks; each compared its figures with the file that the run had
+recorded::
+
+    signoff run signoff/mxu_tile.toml --release   (632 s, beside measure and a CI run)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (1,694 s, beside m7-filled and view-match)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed (the top's 16 of 16).
+
+Commit 502578f carries that runs/signoff.csv and differs from f89f1a0 in
+that file only, so release 1.3 is 502578f and its layouts are those of this
+run. The hand-off manifest of this run names f89f1a0 "with 1 files changed
+or new against it", which is that file.
+
+Sign-off's figures of this run:
+
+================================ ============ ============
+figure                           ``mxu_tile`` ``mxu``
+================================ ============ ============
+power at TT, workload (mW)       6.337        107.65 (strip 6.25)
+setup at SS                      +23.3 ps     +52.3 ps
+hold at FF                       +8.9 ps      +9.2 ps
+IR drop, worst rail              0.24%        0.96%
+clock slew at TT, worst pin      38.9 ps      32.1 ps
+synthesized cells                15,585       7,965
+placed cells                     17,727       12,279
+leakage at TT                    0.020 mW     strip 0.025 mW
+mutants, all and control         29/30, 17/20 29/30, 19/20
+================================ ============ ============
+
+The project's checks of this run, from the step summary::
+
+    PASS setup at SS on every register-to-register path: worst slack +23.3 ps (flat)
+    PASS hold at FF on every register-to-register path: worst slack +8.9 ps (flat)
+    PASS strip flip-flops outside the array's arrivals at SS: 19.7 ps, limit 50 ps
+    PASS hold cells' share of cell area in the strip: 4.24%, limit under 8%
+    PASS setup at SS with filled M7 tracks (data x2, clock x1): worst slack +12.8 ps with each path's clock shift
+    PASS hold at FF with filled M7 tracks (data x0, clock x1): worst slack +3.5 ps with each path's clock shift
+    PASS hold at SS: the view reads from -13.6 ps ... to +2.8 ps (south u_tile_0_2 to u_tile_1_2), margins +10 and -40 ps
+    PASS func at SS, pessimistic side: at least -8.4 ps (hold of op_data[70]), margin -15 ps
+    compared 32 worst slacks, 0 failures; every endpoint of both levels within 0.01 ps
+    l2_trial: 1631 nets, 1631 routed, 1631 on their track, 1631 connected, 0 router violations
+
+The bad-input runs of the project's checks on this run's layouts, after
+``make signoff`` had ended::
+
+    measure-tests exit 0 196 s
+    check-block-lef-tests exit 0 14 s
+    l2-trial-tests exit 0 2 s
+    view-match-tests exit 0 24 s
+    block-view-match-tests exit 0 37 s
+    handoff-sdc-tests exit 0 16 s
+    m7-filled-tests exit 0 301 s
+
+Each caught its bad input. ``handoff-sdc-tests`` caught the ``op_ready``
+budget changed by 20 ps at its endpoint; it is not seen in the worst output
+slack, which ``op_ready`` does not hold.
+
 Release 1.2, final run
 ----------------------
 

@@ -196,3 +196,112 @@ V4 asks for. The unit benches keep the checks that were written for these
 trials (every significand pair through the multiplier, products at the
 edges of the significand and rounding carries into the exponent), since
 they hold for the unchanged RTL too.
+
+Before and after
+----------------
+
+Worst setup slack at SS and hold at FF by path class, from sign-off's
+endpoint lists (``make slack-classes``), on the first run (b068e8c) and on
+release 1.3's run (f89f1a0, the same RTL), in ps:
+
+=================== ============ ============ ============ ============
+class               setup, first setup,       hold FF,     hold FF,
+                    run          release 1.3  first run    release 1.3
+=================== ============ ============ ============ ============
+tile E1             +24.9        +26.9        +10.8        +10.8
+tile E2             +12.3        +23.7        +10.5        +9.4
+tile E3             +84.5        +54.4        +9.5         +8.9
+tile multiplier     +18.6        +32.1        +9.8         +9.2
+tile column path    +14.9        +23.3        +9.4         +9.3
+tile ports          +79.9        +86.3        +15.3        +9.0
+tile scan           +102.2       +118.9       +23.1        +15.7
+top ports           +27.1        +52.3        +9.1         +11.6
+top scan            +153.8       +147.9       +17.3        +13.1
+strip S0            +161.2       +209.0       +9.8         +10.7
+strip drain buffer  +191.8       +167.5       +9.9         +9.9
+strip S1            +449.8       +466.7       +9.3         +9.2
+strip S2            +627.9       +589.9       +10.7        +10.0
+tile to strip       +461.8       +327.4       +20.9        +19.6
+into the tiles      +320.6       +333.3       +84.5        +79.4
+=================== ============ ============ ============ ============
+
+The tile's worst setup moved from E2 (+12.3 ps) to the column path
+(+23.3 ps, E2 +23.7 ps), and the top's from ``op_type[2]`` into
+``st_busy`` (+27.1 ps) to ``op_type[1]`` into the operation port's clock
+gate (+52.3 ps). What each fix
+gave:
+
+=================================== ==================================================
+fix                                 gain
+=================================== ==================================================
+constraints at 1.000 ns, scan_in    closes at 1.000 ns on release 1.2's RTL and flow
+250 ps in functional mode           (tile +12.3 ps, top +27.1 ps); the old worst top
+                                    path reads +153.8 ps
+synthesis in LVT, SLVT by repair    tile setup +12.3 to +21.1 ps, SLVT 7.2% to 0.4%,
+                                    leakage at TT 0.030 to 0.020 mW, power +0.08 mW
+second match of the strip's clock   strip outside the array's arrivals 53.3 to 24.0 ps
+                                    at SS
+M7 hold margin per register, LVT    strip hold cells 7.40% to 4.83% of its area, no
+hold cells in the routed repair     RVT cells
+output inverters of drive 5         tile view's hold at SS 11.9 to 2.8 ps optimistic;
+                                    tile setup +21.1 to +23.3 ps
+restructured multiplier and loop    no setup at sign-off (+21.1 to +20.8 ps), 0.027 mW
+(not kept)                          more a tile
+=================================== ==================================================
+
+Power
+-----
+
+Sign-off's power at TT on the workload run, release 1.3's run, against the
+goals of 6.5 and 110.0 mW, in mW:
+
+=========================== ========= ========== ================
+figure                      tile      strip      release 1.2
+=========================== ========= ========== ================
+total                       6.337     6.252      5.640, 5.70
+internal                    3.805     3.485
+switching                   2.512     2.742
+leakage                     0.020     0.025      tile 0.030 with
+                                                 synthesis' SLVT
+clock network               0.915     1.542
+block (16 tiles, strip)     107.65               95.93
+=========================== ========= ========== ================
+
+A workload cycle takes 6.34 pJ a tile and 107.6 pJ for the block, against
+the 6.50 and 110.0 pJ that release 1.2's goals of 5.85 and 99.0 mW stand
+for at 1.111 ns. Leakage at TT is about a third of a percent of the total. At SS
+it is about seven times larger, which the LVT mapping reduced by a third in
+the tile.
+
+What failed on the way
+----------------------
+
+- The first top on the LVT tile failed the skew split (53.3 ps outside the
+  array's arrivals at SS, against 50 ps); the second clock match fixed it
+  (above).
+- The project's checks were run on the layouts of 93bf0b4 before its release
+  run. ``make view-match`` failed: the tile's view read the strip's hold
+  from tile (2, 0)'s ``dn_out[52]`` 11.9 ps optimistic at SS against flat
+  timing, against a margin of 10 ps::
+
+      FAIL hold at SS: the view reads from -14.6 ps (turn u_tile_0_3 to u_tile_0_3, +231.6 ps against +246.3 ps)
+           to +11.9 ps (tile_to_strip u_tile_2_0 to strip, +21.0 ps against +9.1 ps), margins +10 and -40 ps
+
+  Every tile output is driven by an inverter after its register, and such a
+  driver's delay follows the load that each extraction gives the pin. With
+  synthesis in LVT, those inverters were LVT of drive 3, weaker than release
+  1.2's mix of LVT and SLVT. The release run of 93bf0b4 was stopped, and
+  f89f1a0 gives every output inverter of both levels drive 5. On its
+  development build the worst optimistic reading was +2.8 ps (hold at SS,
+  tile (0, 2) to tile (1, 2)), with sign-off setup +23.3 ps and hold +8.9 ps
+  in the tile, +52.3 ps and +9.2 ps at the top.
+- The same run of 93bf0b4's layouts read ``make block-view-match`` 16.7 ps
+  pessimistic on the setup of ``op_data[0]`` at SS (+1093.1 ps in the
+  block's view against +1109.8 ps flat), against a margin of 15 ps on the
+  pessimistic side, and 14.3 ps on ``op_data[1]``; every other port was
+  within 7.6 ps. A pessimistic view costs the core slack only.
+  On the development build of f89f1a0 (a new placement of the top, with
+  drive-5 output inverters) the check passed, at most 8.4 ps pessimistic at
+  SS (hold of ``op_data[70]``). The two ports' inputs run about 80 um from
+  their pins at tile row 0 to the operation port, and their reading moves
+  with each build's placement; the check was not changed.

@@ -4,29 +4,32 @@ Mortar-MXU is the BF16 outer-product matrix unit of one core of a 96-core
 server processor. Each cycle of `mx_clk` it takes an eight-element BF16 column
 of A and row of B and adds their 64 exact products into an 8x8 FP32
 accumulator with stochastic rounding, then drains the result as rows, column
-maxima and column sums. It is hardened on ASAP7 at 900 MHz (1.111 ns at SS,
+maxima and column sums. It is hardened on ASAP7 at 1.0 GHz (1.000 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-The current release is 1.2 (commit 4abc060), the power revision of release
-1.1. One `make signoff` from a clean checkout of it gave SIGNOFF PASS at both
-levels and passed every project check, and `signoff run --release` passed on
-both levels (runs/release.rst). The block draws 95.93 mW at TT on the
-workload run against release 1.1's 108.78 mW, and a tile 5.640 mW against
-6.419 mW, at the same clock, outline, pins and function. The changes from
-release 1.1 are clock gates on three register groups of the tile that load
-in cycles where their value is not used, 64 tile registers that duplicated
-the forward registers merged into them, clock trees of small buffers at both
-levels, port buffers only where they serve, and hold repair with the HB
-delay cells and an input hold budget derived from its cause
-(runs/power_recovery.rst). Release 1.2's first run missed three project
-checks, which were traced and fixed: the top's last hold repair now allows
-for the L2 wires on the reserved M7 tracks, the block's Liberty views are
-timed on sign-off's parasitics, and the hand-off constraints come one file
-a corner (runs/release_1_2_checks.rst). Release 1.1's `st_error` change, an
-ECO on release 1.0.1's routed top, is built from the RTL. Release 1.1's
-database is rebuilt from its own commit, cbbe4d0, and release 1.0.1's from
-5d59b97.
+The current release is 1.3 (commit 502578f), the 1.0 GHz speed grade of
+release 1.2. It replaces the 900 MHz block without change to the function, the
+cycle behaviour at any port, the outline, pins, pin order, layers or reserved
+M7 tracks. Its functional port budgets scale with the cycle (operation stream
+and `dr_ready` 450 ps, drain 500 ps, `op_ready` and status 550 ps, `scan_in`
+250 ps), and its power goals are 6.5 mW a tile and 110.0 mW for the block at
+TT. The RTL is release 1.2's. What closed it is the flow: synthesis maps in
+LVT and only the repairs place SLVT, on paths that miss setup; the strip's
+clock branch is matched to the array again after setup repair; and the routed
+top's last hold repair gives each strip register its own margin for the
+reserved M7 tracks, from timing with those tracks filled, with the same LVT
+hold cells as every other repair; every output inverter has drive 5
+(runs/speed_grade.rst, runs/top_m7_hold.rst). A clean clone of f89f1a0, with
+an empty build folder and the locked limits beside it, ran `make signoff` once
+with every step passing and SIGNOFF PASS at both levels, and `signoff run
+--release` passed on both levels; 502578f adds only the runs/signoff.csv that
+this run recorded (runs/release.rst). The block draws 107.65 mW at TT on the
+workload run (goal 110.0 mW) and a tile 6.337 mW (goal 6.5 mW).
+
+Release 1.2 (commit 4abc060), the 900 MHz block, is rebuilt from its own
+commit by `make signoff` there, as are release 1.1 (cbbe4d0) and release
+1.0.1 (5d59b97).
 
 ![routed top](runs/mxu_routed.png)
 
@@ -36,50 +39,52 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-The figures below are from release 1.2's final run (commit 4abc060). One
-`make signoff` from a clean checkout of it, with an empty build folder and
-the locked limits beside it, rebuilt both levels to GDS, gave SIGNOFF PASS on
-the tile and the top and passed every project check; `signoff run --release`
-then passed on both levels (runs/release.rst). The hand-off constraints'
-comparison at every endpoint came after that commit (94ddf6c) and was run on
-the release layouts. Release 1.1's figures stand beside them.
+The figures below are from release 1.3's run (runs/release.rst): one `make
+signoff` from a clean clone of f89f1a0, with an empty build folder and the
+locked limits beside it, at 8 threads, which rebuilt both levels to GDS,
+gave SIGNOFF PASS on the tile and the top and passed every project check, and
+`signoff run --release` on both levels. Release 1.2's figures, from its
+final run at 1.111 ns (commit 4abc060), stand beside them.
 
-| target | limit | release 1.2 | release 1.1 | source |
+| target | limit (release 1.3) | release 1.3 | release 1.2 | source |
 | --- | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks; release bars pass | PASS | sign-off |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks, with the tile's run beneath it; release bars pass | PASS | sign-off |
-| power, tile (TT, workload) | at most 5.85 mW | 5.640 mW | 6.419 mW | sign-off |
-| power, block (TT, workload) | at most 99.0 mW | 95.93 mW (16 tiles 90.23, strip 5.70) | 108.78 mW (102.70, 6.08) | sign-off |
-| clock mx_clk, tile | 1.111 ns at SS | setup +17.2 ps at SS, hold +9.2 ps at FF | +23.8, +6.4 | sign-off |
-| clock mx_clk, top | 1.111 ns at SS | setup +34.9 ps at SS, hold +9.0 ps at FF | +89.3, +6.2 | sign-off |
-| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +437.5 ps at SS, hold +15.3 ps at SS and +19.1 ps at FF; every path: setup +17.2 ps, hold +15.3 ps at SS and +9.0 ps at FF | neighbour hold +12.2 SS, +15.2 FF | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review case S1) | setup at SS, hold at SS and FF | setup +7.6 ps at SS, hold +13.8 ps at SS and +3.0 ps at FF, each after its clock movement | +17.5, +13.8, +4.3 | `make m7-filled` |
-| tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 5.7 ps optimistic (SS, TT and FF); up to 31.8 ps pessimistic on the scan turn (allowed 40 ps) | +6.8, -32.8 | `make view-match` |
-| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +3.2 to -5.6 ps at SS, +2.0 to -3.1 at TT, +1.3 to -2.4 at FF | +7.9 to -9.7 at SS | `make block-view-match` |
-| hand-off constraints against sign-off | worst slacks within 1 ps | 32 of 32 worst slacks within 0.05 ps; every endpoint within 0.01 ps (94ddf6c, on the release layouts) | 32 of 32 within 0.72 ps | `make handoff-sdc-check` |
-| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | same | `make check-block-lef` |
+| sign-off, tile | SIGNOFF PASS | PASS, 28 checks with the record; release bars pass | PASS, 28 | sign-off |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks with the record, with the tile's run beneath it; release bars pass | PASS, 30 | sign-off |
+| clock mx_clk | 1.000 ns at SS (1.111 ns in release 1.2) | 1.000 ns | 1.111 ns | limits |
+| power, tile (TT, workload) | at most 6.5 mW (5.85 mW at 1.111 ns) | 6.337 mW | 5.640 mW | sign-off |
+| power, block (TT, workload) | at most 110.0 mW (99.0 mW at 1.111 ns) | 107.65 mW (16 tiles 101.39, strip 6.25) | 95.93 mW (90.23, 5.70) | sign-off |
+| timing, tile | setup at SS, hold at FF | setup +23.3 ps, hold +8.9 ps | +17.2, +9.2 | sign-off |
+| timing, top | setup at SS, hold at FF | setup +52.3 ps, hold +9.2 ps | +34.9, +9.0 | sign-off |
+| port budgets, functional | inputs 450 ps (`scan_in` 250 ps), drain 500 ps, `op_ready` and status 550 ps | every port met, worst `op_type[1]` +52.3 ps | 500, 555, 610 ps: met | sign-off |
+| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +316.0 ps, hold +18.4 ps at SS and +18.6 ps at FF; every path: setup +23.3 ps, hold +18.4 ps at SS and +8.9 ps at FF | neighbour +437.5, +15.3, +19.1; every path +17.2, +15.3, +9.0 | `make measure-flat-timing` |
+| flat timing, reserved M7 tracks filled (review cases S1, V2, V4) | setup at SS, hold at SS and FF | setup +12.8 ps at SS, hold +16.8 ps at SS and +3.5 ps at FF, each after its clock movement | +7.6, +13.8, +3.0 | `make m7-filled` |
+| tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 3.1 ps optimistic (SS, TT and FF); up to 27.0 ps pessimistic on the scan turn | +5.7, -31.8 | `make view-match` |
+| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +3.8 to -8.4 ps at SS, +2.5 to -8.1 at TT, +1.5 to -7.4 at FF | +3.2 to -5.6 at SS | `make block-view-match` |
+| hand-off constraints against sign-off | worst slacks and every endpoint within 1 ps | 32 of 32 worst slacks within 0.05 ps; every endpoint within 0.01 ps | 32 of 32 within 0.05 ps | `make handoff-sdc-check` |
+| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds; 3,261 M7 tracks obstructed, the 1,631 reserved ones open | every rule holds | `make check-block-lef` |
 | L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | 1,631 of 1,631 | `make l2-trial` |
 | throughput | at least 59.0 products a cycle | 60.87 | 60.87 | bench `test=workload` |
 | column-result latency | at most 30 cycles | 25 | 25 | every bench run |
-| skew, all tiles and the strip | at most 100 ps | 64.5 ps at SS, 31.6 ps at FF (12.1 ps in a tile, 4.4 ps between tile pins, strip 40.5 ps outside the array's arrivals) | 53.5 SS, 20.4 FF | `make measure-skew` |
-| clock insertion delay | planned about 500 ps at SS | mean 405 ps at SS, 249 ps at FF | 375 SS, 242 FF | `make measure-skew` |
-| hold buffers | under 8% of cell area | tile 5.43%, strip 7.57%, block 5.56% | 5.32%, 7.04%, 5.42% | `make measure-cells` |
-| SLVT share | at most 35% in tile and strip | tile 2.3%, strip 0.3% | 3.5%, 0.2% | `make measure-cells` |
-| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.24%, top 0.85% (worst rail) | 0.30%, 0.97% | sign-off |
-| tile utilization | 56% | 55.7% of the core at global placement (2,240.8 um2 of 4,025.9), 59.9% in the final layout | 55.5% | flow placement log |
+| skew, all tiles and the strip | at most 100 ps | 44.7 ps at SS, 26.6 ps at FF (17.0 ps in a tile, 4.4 ps between tile pins, strip 19.7 ps outside the array's arrivals) | 64.5 SS, 31.6 FF | `make measure-skew` |
+| clock insertion delay | planned about 500 ps at SS | mean 429 ps at SS, 263 ps at FF | 405 SS, 249 FF | `make measure-skew` |
+| hold buffers | under 8% of cell area | tile 5.25%, strip 4.24%, block 5.19% | 5.43%, 7.57%, 5.56% | `make measure-cells` |
+| SLVT share | at most 35% in tile and strip | tile 0.4%, strip 0.4% | 2.3%, 0.3% | `make measure-cells` |
+| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.24%, top 0.96% (worst rail) | 0.24%, 0.85% | sign-off |
+| tile utilization | 56% | 57.0% at the floorplan (rules check within 2 points), 56.7% at global placement, 62.1% in the final layout (sign-off) | 55.7% at global placement | floorplan rules check, flow placement log |
 | channels | at most 10 um | 5.67 um | 5.67 um | `make measure-outline` |
-| outline | rectangle, tiles 4x4, strip on the west, fixed at freeze | 313.092 x 285.39 um (89,353 um2), tile 63.45 x 63.45 um, all 541 ports on the west edge | same | `make measure-outline`, sign-off goal |
+| outline | rectangle, tiles 4x4, strip on the west, fixed at freeze | 313.092 x 285.39 um (89,353 um2), tile 63.45 x 63.45 um, all 541 ports on the west edge, pins unchanged | same | `make measure-outline`, sign-off goal |
 | free M7 tracks | one in three | 0 shapes on reserved tracks | same | `make measure-m7` |
-| neighbour nets | same track, at most channel + 4 um | all 4,648 pass, longest 5.75 um | all 4,648, longest 5.77 um | `make measure-neighbours` |
-| LANES_PER_TILE | 4 planned, 2 to 4 | 4; the 2-lane variant passes the bench at 30.43 (goal 29.44) | same | `make variant-2` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 19 of 20, tile 29 of 30 and 17 of 20 | 100%; top 29/30 and 20/20, tile 29/30 and 17/20 | sign-off |
+| neighbour nets | same track, at most channel + 4 um | all 4,648 pass, longest 5.77 um | all 4,648, longest 5.75 um | `make measure-neighbours` |
+| LANES_PER_TILE | 4 planned, 2 to 4 | 4 (the RTL of release 1.2, whose 2-lane variant passes the bench at 30.43, goal 29.44) | same | `make variant-2` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 19 of 20, tile 29 of 30 and 17 of 20 | same | sign-off |
 
-Synthesis gives 14,810 cells a tile and 7,956 in the strip. The final layouts
-hold 17,199 cells a tile and 13,605 at the top, with the clock trees, repair and
-hold cells (release 1.1: 14,693 and 7,966; 17,418 and 12,923). The plan
-estimated 28,000 a tile and 17,000 in the strip at four lanes a tile; four is
-the largest legal value, so the planned size is corrected to these counts,
-and the limits hold the cell counts to twice the synthesized ones.
+Synthesis, which now maps in LVT, gives 15,585 cells a tile and 7,965 in the
+strip. The final layouts hold 17,727 cells a tile and 12,279 at the top, with
+the clock trees, repair and hold cells (release 1.2: 14,810 and 7,956; 17,199
+and 13,605). The plan estimated 28,000 a tile and 17,000 in the strip at four
+lanes a tile; four is the largest legal value, so the planned size is
+corrected to these counts, and the limits hold the cell counts to twice the
+synthesized ones.
 
 ## Release 1.1
 
@@ -135,21 +140,31 @@ goals met; release 1.2, signed off by one `make signoff` from a clean
 checkout with every project check passing and `signoff run --release` on
 both levels, after the three checks that its first run missed were traced
 and fixed (runs/power_recovery.rst, runs/release_1_2_checks.rst,
-runs/release.rst).
+runs/release.rst); release 1.3, the 1.0 GHz grade on release 1.2's RTL,
+with the constraints and limits at 1.000 ns, synthesis in LVT and SLVT
+placed by the repairs alone under a stated rule, the strip's clock branch
+matched again after setup repair, a per-register M7 hold margin from timing
+with the reserved tracks filled, one list of LVT hold cells for every repair,
+output inverters of drive 5, review rows V1 to V5, and its release run
+(runs/speed_grade.rst, runs/top_m7_hold.rst, runs/release.rst).
 
 Open and known limits:
-- The top's last hold repair gives registers fed over M7 more hold
-  uncertainty by the length of M7 on their inputs, a rule fitted to one
-  path and not tuned: it took 1,336 hold cells, and the strip's hold cells
-  now take 7.57% of its cell area against the limit of 8%. That repair also
-  takes hold cells in RVT, which the flow's other steps bar (1,337 in the
-  strip, against 161 in the first run); sign-off and the SLVT limit allow
-  them.
-- The hand-off constraints' comparison at every endpoint (94ddf6c) is newer
-  than the release commit. It passed on the release layouts, where the
-  release's own call of the check had passed in its older form, which
-  compared worst slacks only and let a 20 ps change of the `op_ready` budget
-  pass once `op_ready` no longer held the worst output slack.
+- The accumulate loop and the multiplier were not restructured. Seven forms
+  were tried on the tile's global routes (a leading-zero anticipator in two
+  forms, partial products in M1, a carry-save multiplier, prepared rounding
+  results and range checks in E3, the exponent increment beside the
+  product), and the pair kept for sign-off gave no setup there (+21.1 to
+  +20.8 ps) for 0.027 mW more a tile, so the RTL is release 1.2's. The
+  tile's margin above the 10 ps that the filled M7 tracks take comes from
+  the LVT mapping (runs/speed_grade.rst).
+- The routed top's per-register M7 hold margin is taken from the plain and
+  filled extraction of the routed top before its last repair; the repair
+  then changes the layout it was measured on, and `make m7-filled` checks
+  the result. Paths into the tiles get no margin (at most 1.9 ps lost,
+  against more than 80 ps of slack).
+- `make block-view-match` read 16.7 ps of pessimism on `op_data[0]`'s setup
+  at SS on 93bf0b4's layouts (margin 15 ps), and passed on f89f1a0's; that
+  port's reading moves with each placement of the top.
 - The bound on clock movement in review case S1 adds each pin's movement
   without credit for the clock path that launch and capture share, so it
   reads pessimistic there.
@@ -202,20 +217,17 @@ Open and known limits:
   constraints that name the reference flip-flop instead and source nothing.
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
-  check passes (37.9 ps at the top and 38.4 ps in the tile at TT, limit 60 ps).
+  check passes (32.1 ps at the top and 38.9 ps in the tile at TT, limit 60 ps).
 - The lock check reads N/A in a checkout that has no locked folder beside it;
   the release checkout had it and passed.
 - The tile's Liberty views are written from the layout tool's extraction,
   since the top is built from them before sign-off runs, and their
   differences from flat timing with sign-off's parasitics come mostly from
-  the two extractions (at most 5.7 ps optimistic and 31.8 ps pessimistic). A
+  the two extractions (at most 3.1 ps optimistic and 27.0 ps pessimistic). A
   weak driver on a pin makes that difference follow the pin's load, so the
-  tile's output inverters have drive 3 (drive 1 read 10.3 ps optimistic, over
-  the 10 ps margin, in a development build). The block's views are written
-  from sign-off's parasitics.
-- The bad-input runs of the project's checks ran on release 1.2's layouts.
-  All caught their bad inputs except `handoff-sdc-tests` at the release
-  commit, which caught it once the endpoint comparison was added (above).
+  output inverters of both levels have drive 5 (LVT inverters of drive 3 read
+  11.9 ps optimistic, over the 10 ps margin, on 93bf0b4's layouts). The
+  block's views are written from sign-off's parasitics.
 - The power figures rest on a simulation without cell delays, so glitch
   power is not counted, by sign-off or by the flow's estimate.
 - The L2 routing trial runs the router's global step without capacity
