@@ -235,7 +235,7 @@ changes, and against the budgets. Five cases were shown.
        ``scan_en`` is held low in functional mode and shift mode times the
        chain at 10 ns. The limits state it with that reason.
      - sign-off slack and port budgets of the top at 1.000 ns, both modes
-     - passes: release 1.3's top sign-off at 1.000 ns in both modes (setup +52.3 ps), the path reads +166.8 ps
+     - passes: release 1.3's top sign-off at 1.000 ns in both modes (setup +52.3 ps), the path reads +147.9 ps
    * - V2
      - The strip's scan links ordered by distance to relieve M7 hold: the
        112 um M7 net is the functional net from ``head_type[2]`` to the

@@ -222,7 +222,7 @@ and the scan turns) the flat timing gives +316.0 ps of setup at SS, +18.4 ps
 of hold at SS and +18.6 ps of hold at FF. The top's worst setup path runs from
 ``op_type[1]`` at its 450 ps input budget into the operation port's clock
 gate. Release 1.2's worst, ``scan_in[2]`` into tile (2, 0)'s ``scan_in_e``,
-reads +166.8 ps at the functional ``scan_in`` budget of 250 ps.
+reads +147.9 ps at the functional ``scan_in`` budget of 250 ps.
 
 Clock
 -----
