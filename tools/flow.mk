@@ -56,9 +56,9 @@ define place_level
 	@echo "$(2) placed:" $$(cat $(call reports,$(1),$(2))/place_wns_slow.rpt) $$(cat $(call reports,$(1),$(2))/place_tns_slow.rpt)
 endef
 
-# The top's own hooks and the block views' script are left out of the tile's, so that work on the top
-# does not rebuild the tile.
-TILE_FLOW := $(filter-out flow/top_% flow/block_views.tcl,$(wildcard flow/*.tcl)) flow/kit.mk flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
+# The top's own hooks and the views' scripts are left out of the tile's, so that work on the top or
+# the views does not rebuild the tile.
+TILE_FLOW := $(filter-out flow/top_% flow/block_views.tcl flow/tile_views.tcl,$(wildcard flow/*.tcl)) flow/kit.mk flow/mxu_tile/config.mk constraints/mxu_tile_flow.sdc \
 	constraints/mxu_tile_func.sdc constraints/mxu_tile_drivers.sdc
 TOP_FLOW := $(wildcard flow/*.tcl) flow/kit.mk flow/mxu/config.mk constraints/mxu_flow.sdc
 
@@ -77,11 +77,12 @@ top-place: build/top/place/mxu.def
 # The functional constraints are read without constraints/mxu_tile_drivers.sdc, since a driving
 # cell would be counted into every arc of a view.
 tile_view = VIEW_LEFS="$(KIT_LEFS)" VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=build/tile/final/mxu_tile.odb \
-	VIEW_SDC=constraints/mxu_tile_func.sdc VIEW_LIB=build/tile/views/mxu_tile_$(2).lib PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	VIEW_SDC=constraints/mxu_tile_func.sdc VIEW_LIB=build/tile/views/mxu_tile_$(2).lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_TIMING_TCL=tools/view_timing.tcl $(3) \
 	laypnr -exit -threads $(NUM_CORES) flow/tile_views.tcl > build/tile/views/$(2).log 2>&1 \
 	|| { tail -20 build/tile/views/$(2).log; exit 1; }
 
-$(TILE_VIEWS) &: build/tile/final/mxu_tile.odb flow/tile_views.tcl constraints/mxu_tile_func.sdc
+$(TILE_VIEWS) &: build/tile/final/mxu_tile.odb flow/tile_views.tcl tools/view_timing.tcl constraints/mxu_tile_func.sdc
 	@mkdir -p build/tile/views build/tile/notes
 	@$(call tile_view,SS,ss,VIEW_LEF=build/tile/views/mxu_tile.lef)
 	@$(call tile_view,TT,tt,)
