@@ -52,6 +52,9 @@ read_sdc ${stem}_constraints.sdc
 set_propagated_clock [all_clocks]
 read_parasitics $::env(VIEW_SPEF)
 
+# gate inputs on one net, timed as sign-off times them
+source $::env(VIEW_TIMING_TCL)
+
 write_timing_model -library_name [file tail $stem] -cell_name mxu $::env(VIEW_LIB)
 
 # abstract, at one corner

@@ -22,6 +22,9 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# gate inputs on one net, timed as sign-off times them
+source $::env(VIEW_TIMING_TCL)
+
 file mkdir [file dirname $::env(VIEW_LIB)]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name mxu_tile $::env(VIEW_LIB)
 # The abstract's obstructions reach 23 nm past the north and south edges, over the M5 pins there,

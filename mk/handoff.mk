@@ -41,12 +41,12 @@ $(VIEWS_KIT_LIB)/done:
 block_view = VIEW_LEFS="$(KIT_LEFS) $(VIEWS_TILE_DIR)/mxu_tile.lef" \
 	VIEW_LIBS="$(call corner_libs,$(1)) $(VIEWS_TILE_DIR)/mxu_tile_$(call lower_corner,$(1)).lib" VIEW_DB=$(VIEWS_TOP_DB) \
 	VIEW_SDC=constraints/mxu_func.sdc VIEW_SPEF=$(subst CORNER,$(1),$(VIEWS_TOP_SPEF)) \
-	VIEW_LIB=$(BLOCK_VIEWS)/mxu_$(call lower_corner,$(1)).lib PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+	VIEW_LIB=$(BLOCK_VIEWS)/mxu_$(call lower_corner,$(1)).lib PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TIMING_TCL=tools/view_timing.tcl $(2) \
 	$(LAYOUT_TOOL) -exit -threads $(VIEWS_THREADS) flow/block_views.tcl > $(BLOCK_VIEWS)/$(call lower_corner,$(1)).log 2>&1 \
 	|| { tail -20 $(BLOCK_VIEWS)/$(call lower_corner,$(1)).log; exit 1; }
 
 $(BLOCK_VIEW_FILES) &: $(VIEWS_TOP_DB) $(addprefix $(VIEWS_TILE_DIR)/,mxu_tile.lef mxu_tile_ss.lib mxu_tile_tt.lib mxu_tile_ff.lib) \
-	flow/block_views.tcl constraints/mxu_func.sdc build/signoff/mxu/report.json
+	flow/block_views.tcl tools/view_timing.tcl constraints/mxu_func.sdc build/signoff/mxu/report.json
 	@mkdir -p $(BLOCK_VIEWS)
 	@$(call block_view,SS,VIEW_LEF=$(BLOCK_VIEWS)/mxu.lef)
 	@$(call block_view,TT,)
