@@ -13,6 +13,17 @@ set_timing_derate -late 1.05 -net_delay
 # Held high because every flip-flop shifts in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
+# spare clock gates
+# The timer takes a clock gate whose functional enable is tied low as closed even while its test
+# enable is high, which would leave the spare flip-flops and their scan links untimed in shift mode
+# and out of the timing views. Their enables are held high for the timer in both modes; in the
+# functional mode that only times links that never switch. The spares enter the layout after
+# global placement, so before that the list is empty.
+set spare_enables [get_pins -quiet -hierarchical spare_*_gate/ENA]
+if { [llength $spare_enables] } {
+  set_case_analysis 1 $spare_enables ;# spare gates timed as open in every mode
+}
+
 # core drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

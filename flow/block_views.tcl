@@ -236,11 +236,11 @@ if { [info exists ::env(VIEW_LEF)] } {
 
 # figures at this corner
 # The strip's flip-flops only: each one's clock arrival is taken midway between its early and late
-# edge, derates included.
+# edge, derates included. The spare flip-flops take no clock edge in functional mode.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
-  if { [string match ICG* $ref] || $ref eq "mxu_tile" } {
+  if { [string match ICG* $ref] || $ref eq "mxu_tile" || [string match spare_* [get_full_name $pin]] } {
     continue
   }
   lappend arrivals [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]

@@ -2,7 +2,11 @@
 # SCAN_CHAINS names each chain as its input port, output port and the half of the scan flip-flops
 # (north or south of their median) that it takes. A chain sweeps from its input pin towards its
 # output pin in slices of 4 um, and runs back and forth across the sweep from slice to slice. Every
-# link joins QN to the next SI, so the data is inverted at each flip-flop.
+# link joins QN to the next SI, so the data is inverted at each flip-flop. The spare flip-flops of a
+# half close its chain, in a sweep of their own. In functional mode they hold whatever they powered
+# up with, and at the end of a chain that value reaches only the scan output, which equivalence
+# leaves out; inside a chain it would reach the next flip-flop's scan input, and the proof that
+# scan_en masks it is left undecided.
 set block [ord::get_db_block]
 set slice [ord::microns_to_dbu 4.0]
 
@@ -149,7 +153,17 @@ foreach { in_name out_name side } $::env(SCAN_CHAINS) {
   if { $in_port eq "NULL" || $out_port eq "NULL" } {
     error "scan stitch: no port $in_name or $out_name"
   }
-  set order [sweep [dict get $halves $side] [port_place $in_port] [port_place $out_port] $slice]
+  set functional {}
+  set spare {}
+  foreach flop [dict get $halves $side] {
+    if { [string match spare_* [$flop getName]] } {
+      lappend spare $flop
+    } else {
+      lappend functional $flop
+    }
+  }
+  set order [concat [sweep $functional [port_place $in_port] [port_place $out_port] $slice] \
+    [sweep $spare [port_place $in_port] [port_place $out_port] $slice]]
 
   set source [scan_source $in_port]
   foreach flop $order {
@@ -168,7 +182,7 @@ foreach { in_name out_name side } $::env(SCAN_CHAINS) {
     odb::dbNet_destroy $tie_net
   }
 
-  puts "scan stitch: chain $in_name to $out_name, [llength $order] scan flip-flops"
+  puts "scan stitch: chain $in_name to $out_name, [llength $order] scan flip-flops, the last [llength $spare] of them spares"
   puts $report "chain $in_name $out_name [llength $order]"
   foreach flop $order {
     puts $report "  [$flop getName]"

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/tile_reports.tcl
+source [file dirname [info script]]/spare_hold.tcl
 
 # constraints behind the tree
 # The port budgets count from the mean clock arrival at the registers, which the constraints can

@@ -64,9 +64,10 @@ if { [info exists ::env(VIEW_LEF)] } {
 
 # figures at this corner
 # Each flip-flop's clock arrival is taken midway between its early and late edge, derates included.
+# The spare flip-flops take no clock edge in functional mode, since their gate's enable is tied low.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+  if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] || [string match spare_* [get_full_name $pin]] } {
     continue
   }
   lappend arrivals [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_reports.tcl
 source [file dirname [info script]]/top_clock_tree.tcl
+source [file dirname [info script]]/spare_hold.tcl
 
 # constraints behind the tree
 # The port budgets count from the mean clock arrival at the strip's registers, which the

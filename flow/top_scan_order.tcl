@@ -4,7 +4,8 @@
 # shift paths then missed hold or met it by a few ps, and took some 1,300 hold cells; in this order
 # they take four. Each of the strip's chains is stitched again to visit the flip-flops of one clock
 # gate after another: each gate's flip-flops in the order of the placement's sweep, and the gates
-# in the order in which the sweep reaches them.
+# in the order in which the sweep reaches them. The spare clock gates' groups stay at the end, where
+# the stitch put them.
 namespace eval scan_order {}
 set block [ord::get_db_block]
 
@@ -81,7 +82,16 @@ foreach { in_name out_name side } $::env(SCAN_CHAINS) {
   foreach flop $chain {
     dict lappend groups [scan_order::gate $flop] $flop
   }
-  set order [concat {*}[dict values $groups]]
+  set order {}
+  set spare {}
+  dict for { gate members } $groups {
+    if { [string match spare_* $gate] } {
+      lappend spare {*}$members
+    } else {
+      lappend order {*}$members
+    }
+  }
+  lappend order {*}$spare
 
   set source $head
   foreach flop $order {

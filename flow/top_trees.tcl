@@ -191,12 +191,13 @@ proc tree::tile_figure { corner key } {
   return $value
 }
 
-# clock pins of the top's own registers: no macro, and no clock gate, whose output is a clock
+# clock pins of the top's own registers: no macro, no clock gate, whose output is a clock, and no
+# spare flip-flop, which takes no clock edge in functional mode
 proc tree::register_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if { [get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] } {
+    if { [get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] || [string match spare_* [get_full_name $cell]] } {
       continue
     }
     lappend pins [get_full_name $pin]

@@ -27,7 +27,7 @@ flat_measure = MEASURE_CORNER=$(2) MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) MEASURE_SD
 	MEASURE_REPORT=$(MEASURE)/flat_timing_$(2).rpt $(MEASURE_FLAGS) sta -no_splash -threads $(MEASURE_THREADS) -exit scripts/$(1).tcl
 
 .PHONY: measure measure-flat-timing measure-flat-timing-SS measure-flat-timing-FF measure-skew measure-skew-SS \
-	measure-skew-FF measure-cells measure-m7 measure-neighbours measure-outline measure-dry measure-tests
+	measure-skew-FF measure-cells measure-m7 measure-neighbours measure-outline measure-spares measure-dry measure-tests
 
 # flat timing across the hierarchy, one session a corner
 measure-flat-timing: measure-flat-timing-SS measure-flat-timing-FF
@@ -54,9 +54,17 @@ measure-outline:
 	@$(call measure_run,outline,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_DEF=$(MEASURE_TOP_DEF) \
 		$(call openroad_measure,measure_outline))
 
+# spare cells at both levels: sixteen clusters each, and the reach that the grid guarantees in the
+# specification
+SPARE_SETTINGS := SPARE_CLUSTERS=16 SPARE_TILE_REACH_UM=16.5 SPARE_STRIP_REACH_UM=25.0
+
+measure-spares:
+	@$(call measure_run,spares,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_TILE_DEF=$(MEASURE_TILE_DEF) \
+		MEASURE_TOP_DEF=$(MEASURE_TOP_DEF) $(SPARE_SETTINGS) $(call openroad_measure,measure_spares))
+
 # every measurement, each run even when one before it fails
 MEASURE_TARGETS := measure-flat-timing-SS measure-flat-timing-FF measure-skew-SS measure-skew-FF measure-cells \
-	measure-m7 measure-neighbours measure-outline
+	measure-m7 measure-neighbours measure-outline measure-spares
 measure:
 	@failed=""; for target in $(MEASURE_TARGETS); do echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
@@ -88,7 +96,7 @@ MEASURE_DRY_SETTINGS = MEASURE=$(MEASURE_DRY) MEASURE_TOP_DEF=build/top/place/mx
 measure-dry: measure-dry-inputs
 	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-flat-timing MEASURE_FLAGS="MEASURE_DRY_RUN=1 MEASURE_IDEAL_CLOCKS=1"
 	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-skew MEASURE_FLAGS="MEASURE_DRY_RUN=1"
-	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-cells measure-m7 measure-neighbours measure-outline
+	-@$(MAKE) -k --no-print-directory $(MEASURE_DRY_SETTINGS) measure-cells measure-m7 measure-neighbours measure-outline measure-spares
 
 # bad inputs: each measurement must fail on its own
 # Built from the placed layouts in build/measure/bad; a run that passes on one of them fails here.
@@ -111,10 +119,14 @@ measure-tests: measure-dry-inputs
 	@$(call bad_layout,detour,build/top/place/mxu.def)
 	@$(call bad_layout,long_turn,build/top/place/mxu.def)
 	@$(call bad_layout,off_track,build/top/place/mxu.def)
+	@$(call bad_layout,spare_cluster,build/tile/place/mxu_tile.def)
+	@$(call bad_layout,spare_input,build/tile/place/mxu_tile.def)
 	@tclsh tests/measure/slow_wire.tcl $(MEASURE_DRY)/mxu.spef $(MEASURE_BAD)/slow_wire.spef 'u_tile_1_0:col_in[5]' 20000
 	@$(call expect_failure,m7,measure-m7,MEASURE_TOP_DEF=$(MEASURE_BAD)/m7.def,M7 shapes on held tracks)
 	@$(call expect_failure,slvt,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/slvt.def MEASURE_TOP_DEF=build/top/place/mxu.def,SLVT share of cells in the tile)
 	@$(call expect_failure,hold,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/hold.def MEASURE_TOP_DEF=build/top/place/mxu.def,hold cells. share of cell area in the tile)
+	@$(call expect_failure,spare_cluster,measure-spares,MEASURE_TILE_DEF=$(MEASURE_BAD)/spare_cluster.def MEASURE_TOP_DEF=build/top/place/mxu.def,spare clusters in the tile: 15)
+	@$(call expect_failure,spare_input,measure-spares,MEASURE_TILE_DEF=$(MEASURE_BAD)/spare_input.def MEASURE_TOP_DEF=build/top/place/mxu.def,spare inputs not held by a tie cell of their cluster in the tile: 1)
 	@$(MAKE) --no-print-directory measure-neighbours MEASURE=$(MEASURE_BAD)/channel_routes \
 		MEASURE_TOP_DEF=$(MEASURE_BAD)/channel_routes.def > $(MEASURE_BAD)/channel_routes.out 2>&1; \
 		grep -E '^(FAIL|PASS)' $(MEASURE_BAD)/channel_routes.out | sed 's/^/  /'; \

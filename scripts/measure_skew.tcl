@@ -18,11 +18,17 @@ proc limit { text figure bound } {
 }
 
 # clock arrival at every flip-flop, midway between its early and late edge
-# Clock gates are left out: they are part of the tree, not its sinks.
+# Clock gates are left out: they are part of the tree, not its sinks. So are the spare flip-flops,
+# which take no clock edge in functional mode, since their gate's enable is tied low.
 set arrivals {}
 set unreached 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  if { [regexp {^(u_tile_[0-9]+_[0-9]+/)?spare_} [get_full_name $pin]] } {
+    incr spares
     continue
   }
   set late [get_property $pin arrival_max_rise]
@@ -38,6 +44,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if { $unreached } {
   fail "$unreached flip-flops have no clock arrival at $corner"
 }
+puts "$spares spare flip-flops left out, unclocked in functional mode"
 foreach group [concat strip [lsort [dict values [join [dict values $tiles]]]]] {
   if { ![dict exists $arrivals $group] } {
     give_up "no flip-flop of $group has a clock arrival"

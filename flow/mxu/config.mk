@@ -43,6 +43,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in[4] scan_out[4] north scan_in[5] scan_out[5] south
 # The strip's ends of the nets to tile column 0 are fixed at its east edge before the scan chains
 # are stitched by location.
+# The strip's spare cells stand in one column of sixteen clusters along its middle, clear of the
+# ports' band and of the fixed cells at its east edge.
+export SPARE_GRID = 1 16
+export SPARE_EDGE_KEEPOUT = 3.0
+export SPARE_CLOCK_PORT = mx_clk
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/top_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 

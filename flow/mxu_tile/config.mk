@@ -37,6 +37,11 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = scan_in_e scan_out_e north scan_in_w scan_out_w south
+# Spare cells for changes in metal alone stand in a 4 x 4 grid of clusters, clear of a band along
+# each edge that holds the pins and the registers beside them. They join the chains.
+export SPARE_GRID = 4 4
+export SPARE_EDGE_KEEPOUT = 3.0
+export SPARE_CLOCK_PORT = mx_clk
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/tile_post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 

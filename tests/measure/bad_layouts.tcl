@@ -60,6 +60,18 @@ switch $::env(BAD_KIND) {
       odb::dbInst_create $block $master hold[expr { 900000 + $i }]
     }
   }
+  spare_cluster {
+    # one spare cluster of the tile removed, cell by cell
+    foreach inst [$block getInsts] {
+      if { [string match spare_1_2_* [$inst getName]] } {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  spare_input {
+    # one input of a spare gate taken off its tie cell
+    [[$block findInst spare_2_1_nand_0] findITerm A] disconnect
+  }
   channel_routes - detour - long_turn - off_track {
     # straight wires between the facing pins of every two-pin net between tiles, and from each pin of
     # tile column 0 west to the strip
