@@ -378,6 +378,21 @@ proc measure_level { level block chains reach_limit } {
   }
   puts [format "spare cells' share of the %s's cell area: %.2f%% (%.2f of %.2f um2)" $level \
     [expr { $cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0 }] $spare_area $cell_area]
+
+  # utilization as the floorplan rules check counts it, every instance but fill over the core
+  if { $level eq "tile" } {
+    set placed 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+        continue
+      }
+      set placed [expr { $placed + [um [$master getWidth]] * [um [$master getHeight]] }]
+    }
+    set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+    puts [format "tile utilization: %.1f%% with the spare cells, %.1f%% without" [expr { 100.0 * $placed / $core_area }] \
+      [expr { 100.0 * ($placed - $spare_area) / $core_area }]]
+  }
 }
 
 set tile_block [load_layout $::env(MEASURE_TILE_DEF)]
