@@ -124,7 +124,7 @@ view-match-tests:
 		then echo "caught the fast view at the slow corner"; else echo "MISS: the fast view passes at the slow corner"; exit 1; fi
 
 # list of the hand-off with the build and the check of each file
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 HANDOFF_SIGNOFF ?= build/signoff/mxu/report.json build/signoff/mxu_tile/report.json
 HANDOFF_TOP_TARGET ?= top-final
 

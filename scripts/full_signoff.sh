@@ -50,6 +50,10 @@ done
 # the block's views, which are timed on sign-off's parasitics
 step block-views make --no-print-directory block-views
 
+# what the spare cells cost, from sign-off's netlists, parasitics and power
+step spare-power make --no-print-directory spare-power
+grep -E '^spare cells' "$log/spare-power.log" | sed 's/^/      /' >> "$summary"
+
 # the project's own checks on the final layouts
 for target in measure scan-shift reset-x-final m7-filled check-block-lef view-match block-view-match handoff-sdc-check l2-trial; do
   step "$target" make --no-print-directory "$target"
