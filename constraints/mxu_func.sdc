@@ -18,10 +18,13 @@ set_case_analysis 0 [get_ports scan_en]
 # enable is high, which would leave the spare flip-flops and their scan links untimed in shift mode
 # and out of the timing views. Their enables are held high for the timer in both modes; in the
 # functional mode that only times links that never switch. The spares enter the layout after
-# global placement, so before that the list is empty.
-set spare_enables [get_pins -quiet -hierarchical spare_*_gate/ENA]
-if { [llength $spare_enables] } {
-  set_case_analysis 1 $spare_enables ;# spare gates timed as open in every mode
+# global placement, so before that the lists are empty. The tiles' own spares are named where the
+# tiles are timed flat, and are matched by nothing where the tiles are cells.
+foreach pattern {spare_*_gate/ENA u_tile_*/spare_*_gate/ENA} {
+  set spare_enables [get_pins -quiet $pattern]
+  if { [llength $spare_enables] } {
+    set_case_analysis 1 $spare_enables ;# spare gates timed as open in every mode
+  }
 }
 
 # core drivers and loads

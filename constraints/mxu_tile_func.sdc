@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports scan_en]
 # and out of the timing views. Their enables are held high for the timer in both modes; in the
 # functional mode that only times links that never switch. The spares enter the layout after
 # global placement, so before that the list is empty.
-set spare_enables [get_pins -quiet -hierarchical spare_*_gate/ENA]
+set spare_enables [get_pins -quiet spare_*_gate/ENA]
 if { [llength $spare_enables] } {
   set_case_analysis 1 $spare_enables ;# spare gates timed as open in every mode
 }

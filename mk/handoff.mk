@@ -95,7 +95,7 @@ VIEW_MATCH := $(VIEWS_CHECK)/view_match
 # at SS setup, on a path with 620 ps of slack.
 VIEW_MATCH_MARGIN_PS ?= 10
 VIEW_MATCH_PESSIMISM_PS ?= 40
-view_match_table = mkdir -p $(VIEW_MATCH) && MEASURE_CORNER=$(1) MEASURE_LIB_DIR=$(KIT_LIB) MEASURE_SDC=constraints/mxu_func.sdc \
+view_match_table = mkdir -p $(VIEW_MATCH) && MEASURE_CORNER=$(1) MEASURE_LIB_DIR=$(VIEWS_KIT_LIB) MEASURE_SDC=constraints/mxu_func.sdc \
 	MEASURE_TOP_NETLIST=$(VIEWS_TOP_NETLIST) MEASURE_TOP_SPEF=$(subst CORNER,$(1),$(VIEWS_TOP_SPEF)) $(3) \
 	VIEW_MATCH_TABLE=$(VIEW_MATCH)/$(2)_$(1).txt sta -no_splash -threads $(VIEWS_THREADS) -exit scripts/view_match.tcl \
 	> $(VIEW_MATCH)/$(2)_$(1).log 2>&1 && grep -h 'pair slacks' $(VIEW_MATCH)/$(2)_$(1).log \
@@ -104,7 +104,7 @@ liberty_tiles = MEASURE_TILE_LIB=$(VIEWS_TILE_DIR)/mxu_tile_$(call lower_corner,
 flat_tiles = MEASURE_TILE_NETLIST=$(VIEWS_TILE_NETLIST) MEASURE_TILE_SPEF=$(subst CORNER,$(1),$(VIEWS_TILE_SPEF))
 VIEW_MATCH_TABLES := $(foreach corner,SS TT FF,$(VIEW_MATCH)/liberty_$(corner).txt $(VIEW_MATCH)/flat_$(corner).txt)
 
-view-match:
+view-match: $(VIEWS_KIT_LIB)/done
 	@$(call view_match_table,SS,liberty,$(call liberty_tiles,SS))
 	@$(call view_match_table,SS,flat,$(call flat_tiles,SS))
 	@$(call view_match_table,TT,liberty,$(call liberty_tiles,TT))
@@ -115,7 +115,7 @@ view-match:
 		status=$$?; cat $(VIEW_MATCH)/view_match.txt; exit $$status
 
 # a bad input: the tile's fast view timed as the slow one must fail against the flat slow timing
-view-match-tests:
+view-match-tests: $(VIEWS_KIT_LIB)/done
 	@mkdir -p $(VIEW_MATCH)/bad
 	@$(call view_match_table,SS,bad/liberty,MEASURE_TILE_LIB=$(VIEWS_TILE_DIR)/mxu_tile_ff.lib)
 	@tclsh scripts/compare_views.tcl $(VIEW_MATCH_MARGIN_PS) $(VIEW_MATCH_PESSIMISM_PS) $(VIEW_MATCH)/bad/liberty_SS.txt $(VIEW_MATCH)/flat_SS.txt \

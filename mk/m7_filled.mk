@@ -25,7 +25,7 @@ $(M7_FILLED)/layout/mxu_tile_filled.spef $(M7_FILLED)/layout/mxu_tile_plain.spef
 	@$(call m7_layout,$(M7_FILLED_TILE_DEF),$(if $(filter filled,$*),1,0),)
 
 # clock nets of both levels, as the timer finds the clock network
-$(M7_FILLED)/clock_nets/mxu.txt: constraints/mxu_func.sdc scripts/m7_filled_clock_nets.tcl
+$(M7_FILLED)/clock_nets/mxu.txt: constraints/mxu_func.sdc scripts/m7_filled_clock_nets.tcl $(VIEWS_KIT_LIB)/done
 	@mkdir -p $(@D)
 	@MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) MEASURE_SDC=constraints/mxu_func.sdc MEASURE_TOP_NETLIST=$(M7_FILLED_TOP_NETLIST) \
 		MEASURE_TILE_NETLIST=$(M7_FILLED_TILE_NETLIST) MEASURE_TOP_CLOCK_NETS=$@.part MEASURE_TILE_CLOCK_NETS=$(@D)/mxu_tile.txt \

@@ -1,7 +1,13 @@
 MEASURE ?= build/measure
 MEASURE_THREADS ?= 4
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-MEASURE_LIB_DIR := $(MEASURE_PLATFORM)/lib/NLDM
+MEASURE_KIT_LIB_DIR := $(MEASURE_PLATFORM)/lib/NLDM
+# Flat sessions read the copy of the kit's libraries whose clock-gate arcs have no condition
+# (mk/handoff.mk), as sign-off's sessions do. The spare clock gates' enables are tied low, and with the
+# kit's condition the timer passes no edge through them even where the constraints hold the enable
+# high, so the spare flip-flops' scan links, the last of each tile chain among them, went untimed.
+MEASURE_LIB_DIR = $(VIEWS_KIT_LIB)
+measure_kit_copy = $(MAKE) --no-print-directory $(VIEWS_KIT_LIB)/done > /dev/null &&
 MEASURE_KIT_LEFS := $(addprefix $(MEASURE_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 MEASURE_LEFS ?= $(MEASURE_KIT_LEFS) build/tile/views/mxu_tile.lef
@@ -21,7 +27,7 @@ measure_run = mkdir -p $(MEASURE) && $(2) > $(MEASURE)/$(1).log 2>&1; status=$$?
 	grep -vE '^(\[INFO|\[WARNING|Warning|OpenROAD|Features|This program|license)' $(MEASURE)/$(1).log; exit $$status
 
 openroad_measure = openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/$(1).tcl
-flat_measure = MEASURE_CORNER=$(2) MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) MEASURE_SDC=constraints/mxu_func.sdc \
+flat_measure = $(measure_kit_copy) MEASURE_CORNER=$(2) MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) MEASURE_SDC=constraints/mxu_func.sdc \
 	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TILE_NETLIST=$(MEASURE_TILE_NETLIST) \
 	MEASURE_TOP_SPEF=$(subst CORNER,$(2),$(MEASURE_TOP_SPEF)) MEASURE_TILE_SPEF=$(subst CORNER,$(2),$(MEASURE_TILE_SPEF)) \
 	MEASURE_REPORT=$(MEASURE)/flat_timing_$(2).rpt $(MEASURE_FLAGS) sta -no_splash -threads $(MEASURE_THREADS) -exit scripts/$(1).tcl
@@ -77,7 +83,7 @@ MEASURE_DRY := $(MEASURE)/dry
 dry_inputs = MEASURE_LEFS="$(1)" MEASURE_LIBS="$(2)" MEASURE_DEF=$(3) MEASURE_VERILOG=$(4).v MEASURE_SPEF=$(4).spef \
 	PLATFORM_DIR=$(MEASURE_PLATFORM) openroad -exit -no_splash -threads $(MEASURE_THREADS) scripts/measure_dry_inputs.tcl
 MEASURE_SS_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-	$(firstword $(sort $(wildcard $(MEASURE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))))
+	$(firstword $(sort $(wildcard $(MEASURE_KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))))
 
 # The inputs are written afresh at every call from whatever placed layouts exist, so that no
 # measurement target starts the flow.

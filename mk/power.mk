@@ -28,7 +28,7 @@ power-breakdown:
 SPARE_POWER_OUT := build/power/spares.txt
 
 .PHONY: spare-power
-spare-power:
+spare-power: $(VIEWS_KIT_LIB)/done
 	@mkdir -p build/power && rm -f $(SPARE_POWER_OUT)
 	@for level in mxu_tile mxu; do for corner in TT SS; do \
 		SPARE_POWER_CORNER=$$corner MEASURE_LIB_DIR=$(MEASURE_LIB_DIR) SPARE_POWER_MODE=shift \
