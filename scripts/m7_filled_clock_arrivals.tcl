@@ -2,13 +2,7 @@ source [file join [file dirname [info script]] measure_flat_design.tcl]
 
 # clock pins of every register and clock gate, and the cells behind each tile's clock pin
 # The timer does not count the integrated clock gates as registers, so their clock pins are added.
-# The spare flip-flops take no clock edge in functional mode and are left out.
-set pins {}
-foreach pin [all_registers -clock_pins] {
-  if { ![regexp {^(u_tile_[0-9]+_[0-9]+/)?spare_} [get_full_name $pin]] } {
-    lappend pins $pin
-  }
-}
+set pins [all_registers -clock_pins]
 foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
   lappend pins {*}[get_pins -quiet [get_full_name $gate]/CLK]
 }
