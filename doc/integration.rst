@@ -9,30 +9,32 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.3 (commit 502578f), the 1.0 GHz grade, and its
-hand-off is built from its own commit by ``make signoff`` there, into
-``build/handoff``. It replaces release 1.2 (commit 4abc060, 900 MHz), which
-still builds its own hand-off from its commit. These notes give release
-1.3's figures from its release run. What changes for the core against
-release 1.2:
+The current release is 1.4 (commit b8514bc), and its hand-off is built
+from its own commit by ``make signoff`` there, into ``build/handoff``. It is
+release 1.3 (commit 502578f, which still builds its own hand-off) with spare
+cells in the base layers of both levels, for later changes in metal alone.
+These notes give release 1.4's figures from its release run. What changes
+for the core against release 1.3:
 
-* ``mx_clk`` runs at 1.000 ns in functional mode (1.111 ns before). Shift
-  mode stays at 10 ns.
-* The functional port budgets scale with the cycle: 450 ps of input delay on
-  the operation stream, ``mx_rst_n`` and ``dr_ready`` (500 ps before), 500 ps
-  of output delay on the drain (555 ps), 550 ps on ``op_ready`` and the
-  status outputs (610 ps), and 250 ps on ``scan_in``, which carries no data
-  in functional mode (see Port budgets).
-* The insertion delay is 429 ps at SS and 263 ps at FF on the
-  mean (405 ps and 249 ps before).
-* Power at TT on the workload run is 107.65 mW for the block (goal
-  110.0 mW), 6.337 mW a tile and 6.25 mW in the strip (95.93, 5.640
-  and 5.70 mW at 900 MHz).
-* The block's Liberty views at SS, TT and FF, its netlist, parasitics, GDS
-  and the hand-off constraints are new and timed at 1.000 ns. The abstract
-  keeps every pin where it was, and the reserved M7 tracks stay open. The
-  function and the cycle behaviour at every port are release 1.2's, from the
-  same RTL.
+* The hand-off netlists carry the spare cells: 240 instances in every tile
+  and 240 in the strip, named ``spare_C_R_role`` (see Spare cells and changes
+  in metal). Their inputs are tied inside their clusters and their outputs
+  drive nothing but the spare flip-flops' scan links.
+* Every scan chain is longer by the spare flip-flops, which close it: 10,088
+  flip-flops on each tile row's chain and 2,192 and 2,191 on the strip's (see
+  Scan).
+* The LEF, the pins and their order, the outline, the reserved M7 tracks,
+  the clock and the port budgets are as before, and so are the Liberty
+  views' pins. The views and the hand-off constraints are new for the new
+  layouts. Every mode's constraints hold the spare clock gates' enables at
+  1 for the timer (see Block views).
+* Power at TT on the workload run is 108.90 mW for the block (goal
+  110.0 mW), 6.412 mW a tile and 6.31 mW in the strip (107.65, 6.337 and
+  6.25 mW in release 1.3). The spare cells themselves take 0.006 mW a level;
+  most of the rest is the tile's clock tree, which reaches sixteen more
+  sinks.
+* The insertion delay is 403.3 ps at SS and 248.1 ps at FF on the mean
+  (429.3 ps and 263.1 ps in release 1.3), from the new layouts of both levels.
 
 Block
 -----
@@ -236,7 +238,8 @@ The block's tree starts at the ``mx_clk`` pin. An H-tree runs to the sixteen
 tile clock pins, each tile has its own tree, and the strip's registers hang on
 a branch matched to the tile pin arrival plus the tile's insertion delay. No
 clock wire of the block is on M7. Figures are measured flat on the routed
-block, over all 44,191 flip-flops, with sign-off's parasitics.
+block, over all 44,191 flip-flops, with sign-off's parasitics. The 544 spare
+flip-flops are left out, because they take no clock edge in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -247,33 +250,33 @@ block, over all 44,191 flip-flops, with sign-off's parasitics.
      - FF
      - limit
    * - insertion delay, mean (least to most)
-     - 429.3 (414.5 to 459.2)
-     - 263.1 (246.1 to 272.7)
+     - 403.3 (388.4 to 433.5)
+     - 248.1 (234.9 to 257.7)
      - about 500 at SS planned
    * - skew over every flip-flop of the tiles and the strip
-     - 44.7
-     - 26.6
+     - 45.1
+     - 22.8
      - 100
    * - skew inside a tile, worst tile
-     - 17.0
-     - 11.3
+     - 15.4
+     - 10.1
      - 30
    * - skew between the sixteen tile clock pins
-     - 4.4
-     - 3.3
+     - 3.8
+     - 3.2
      - 20
    * - strip flip-flops outside the array's arrivals
-     - 19.7
-     - 8.2
+     - 19.1
+     - 4.5
      - 50
    * - port registers off the mean arrival at the top's registers
        (sign-off)
-     - 12.2
-     - 14.0
+     - 11.9, the worst of sign-off's corners
+     - 11.9
      - 50
 
-The clock slew at every register clock pin is at most 32.1 ps at TT in the
-top and 38.9 ps in the tile, against sign-off's limit of 60 ps. The strip's
+The clock slew at every register clock pin is at most 32.5 ps at TT in the
+top and 38.4 ps in the tile, against sign-off's limit of 60 ps. The strip's
 branch is matched to the array once the tree is built and again after setup
 repair, which resizes the strip's clock gates. Both levels'
 trees aim at 55 ps at SS with buffers of drive 2 to 4, which costs less power
@@ -316,13 +319,13 @@ follow, and no single flip-flop of the tile stood within 1 ps of sign-off's
 choice at both SS and FF. The first lines of each file give the mean, and
 the early and late arrival of its reference (release 1.2's layout):
 
-====== ============================================= ======= ===============
-corner block reference flip-flop                     mean    early, late
-====== ============================================= ======= ===============
-SS     ``u_strip.u_drain_buffer.g_entry[0].g_segment[1].segment_q[14]``  439.8   405.2, 474.5
-TT     ``u_strip.u_op_port.head_data[253]``          321.4   299.0, 343.7
-FF     ``u_strip.u_op_port.head_data[199]``          253.1   235.6, 270.6
-====== ============================================= ======= ===============
+====== ================================================================= ======= ============
+corner block reference flip-flop                                         mean    early, late
+====== ================================================================= ======= ============
+SS     ``u_strip.u_drain_buffer.g_entry[8].g_segment[0].segment_q[62]``  423.5   391.6, 455.3
+TT     ``u_strip.u_op_port.head_data[211]``                              308.7   285.4, 332.1
+FF     ``u_strip.u_drain_buffer.g_entry[8].g_segment[2].segment_q[4]``   242.9   225.6, 260.1
+====== ================================================================= ======= ============
 
 A timer that takes no reference pin can count the budgets from the edge at
 the ``mx_clk`` pin instead. The arrival L of the corner is then added to every
@@ -380,8 +383,8 @@ Scan
 ----
 
 Every flip-flop of the block is a scan flip-flop, on one of six chains. Each
-tile has two chains of 1,245 flip-flops: ``e`` from its west edge to its east
-edge, and ``w`` back. Chain R (0 to 3) enters at ``scan_in[R]``, runs east
+tile has two chains of 1,261 flip-flops, the last 16 of each its spare
+flip-flops: ``e`` from its west edge to its east edge, and ``w`` back. Chain R (0 to 3) enters at ``scan_in[R]``, runs east
 through the ``e`` chains of tile row R from column 0 to column 3, turns at the
 east margin into the ``w`` chain of the same tile, and runs back west through
 the ``w`` chains to ``scan_out[R]``. Chains 4 and 5 lie in the strip.
@@ -389,17 +392,19 @@ the ``w`` chains to ``scan_out[R]``. Chains 4 and 5 lie in the strip.
 ===== =============== ================ =========== ====================================
 chain in              out              flip-flops  route
 ===== =============== ================ =========== ====================================
-0     ``scan_in[0]``  ``scan_out[0]``  9,960       tile row 0, east then back west
-1     ``scan_in[1]``  ``scan_out[1]``  9,960       tile row 1, east then back west
-2     ``scan_in[2]``  ``scan_out[2]``  9,960       tile row 2, east then back west
-3     ``scan_in[3]``  ``scan_out[3]``  9,960       tile row 3, east then back west
-4     ``scan_in[4]``  ``scan_out[4]``  2,176       strip
-5     ``scan_in[5]``  ``scan_out[5]``  2,175       strip, output inverted
+0     ``scan_in[0]``  ``scan_out[0]``  10,088      tile row 0, east then back west
+1     ``scan_in[1]``  ``scan_out[1]``  10,088      tile row 1, east then back west
+2     ``scan_in[2]``  ``scan_out[2]``  10,088      tile row 2, east then back west
+3     ``scan_in[3]``  ``scan_out[3]``  10,088      tile row 3, east then back west
+4     ``scan_in[4]``  ``scan_out[4]``  2,192       strip, the last 16 spares
+5     ``scan_in[5]``  ``scan_out[5]``  2,191       strip, the last 16 spares, output
+                                                   inverted
 ===== =============== ================ =========== ====================================
 
 The lengths are counted in the final netlists through the chains' buffers and
-inverters, and sum to 44,191. Chain 5 inverts, so ``scan_out[5]`` shows the
-complement of the bit shifted in at ``scan_in[5]`` 2,175 cycles earlier. The
+inverters, and sum to 44,735 (44,191 before the spare flip-flops). Chain 5
+inverts, so ``scan_out[5]`` shows the complement of the bit shifted in at
+``scan_in[5]`` 2,191 cycles earlier. The
 other five chains do not invert.
 
 Shift runs with ``scan_en`` high and ``mx_clk`` at 10 ns. ``scan_en`` also
@@ -468,9 +473,9 @@ section Reserved M7 tracks). The coupling to these wires counts twice for
 setup and not at all for hold. Each of the 2,000 worst paths of a check then
 loses the largest movement of its own clock pins under the wires, and the
 paths beyond them lose twice the largest movement of any clock pin. Port paths
-are included, with their budgets held fixed. In release 1.3's run the
-wires add 3,282.3 fF of coupling to 3,483 data nets and 33.8 fF to 148 clock
-nets of the top, and 121.3 fF to 2,160 data nets and 5.4 fF to 54 clock nets
+are included, with their budgets held fixed. In release 1.4's run the
+wires add 3,336.7 fF of coupling to 3,601 data nets and 36.2 fF to 159 clock
+nets of the top, and 120.6 fF to 2,094 data nets and 5.5 fF to 53 clock nets
 of the tile.
 
 .. list-table::
@@ -483,25 +488,26 @@ of the tile.
      - worst path with its clock movement
      - verdict
    * - setup at SS
-     - +22.0 ps
-     - +21.9 ps
-     - +12.8 ps (+21.9 ps less 9.1 ps), from a lane's ``result`` to the
-       column path's pair adder in ``u_tile_3_1``
+     - +15.7 ps
+     - +15.8 ps
+     - +8.3 ps (+15.8 ps less 7.5 ps), inside the column path's running
+       adder of ``u_tile_3_1``
      - pass
    * - hold at SS
-     - +19.4 ps
-     - +23.5 ps
-     - +16.8 ps (+26.4 ps less 9.6 ps), inside a lane of ``u_tile_3_1``
+     - +18.0 ps
+     - +15.6 ps
+     - +10.5 ps (+15.6 ps less 5.0 ps), from ``u_tile_0_0``'s ``dn_out``
+       to the strip's drain buffer
      - pass
    * - hold at FF
-     - +8.9 ps
-     - +8.7 ps
-     - +3.5 ps (+9.2 ps less 5.7 ps), inside the accumulate adder of
-       ``u_tile_3_1``
+     - +8.0 ps
+     - +7.5 ps
+     - +2.4 ps (+7.5 ps less 5.1 ps), from the strip's operation port to
+       its S1 register
      - pass
 
-The paths beyond the 2,000 listed keep +39.6 ps of setup at SS, +22.6 ps of
-hold at SS and +5.7 ps of hold at FF. Port paths take their budgets from the
+The paths beyond the 2,000 listed keep +29.2 ps of setup at SS, +16.7 ps of
+hold at SS and +2.7 ps of hold at FF (release 1.4's layouts). Port paths take their budgets from the
 strip's register nearest the strip's mean clock arrival, as sign-off does. The
 clock movement is a bound, and it is pessimistic where the launch and capture
 clocks share part of the tree, since one L2 wire cannot be in two states under
@@ -540,7 +546,7 @@ slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
 largest on the scan turn at the east margin, where both registers lie in one
 tile and a Liberty cell cannot credit the clock path that they share inside
 it. Between tiles the views read pessimistic by up to about 20 ps for setup.
-Release 1.3's views give these differences, Liberty slack less flat slack:
+Release 1.4's views give these differences, Liberty slack less flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -552,49 +558,91 @@ Release 1.3's views give these differences, Liberty slack less flat slack:
      - scan turn (4)
      - verdict
    * - setup at SS
-     - -20.4 to -3.8 ps
-     - -3.8 to +3.1 ps
-     - -27.0 ps
+     - -10.1 to -2.2 ps
+     - -4.1 to +3.2 ps
+     - -21.8 ps
      - pass
    * - setup at TT
-     - -13.5 to -3.9 ps
-     - -2.8 to +1.6 ps
-     - -18.8 ps
+     - -6.4 to -1.1 ps
+     - -2.7 to +1.9 ps
+     - -14.7 ps
      - pass
    * - setup at FF
-     - -9.7 to -2.3 ps
-     - -1.9 to +0.2 ps
-     - -14.0 ps
+     - -4.5 to -0.5 ps
+     - -1.9 to +1.3 ps
+     - -10.6 ps
      - pass
    * - hold at SS
-     - +0.6 to +2.8 ps
-     - -2.6 to +2.6 ps
-     - -13.6 ps
+     - +0.6 to +1.2 ps
+     - -1.4 to +3.0 ps
+     - -9.5 ps
      - pass
    * - hold at TT
-     - +0.0 to +1.8 ps
-     - -1.5 to +1.7 ps
-     - -9.9 ps
+     - +0.9 to +1.0 ps
+     - -1.0 to +2.6 ps
+     - -6.5 ps
      - pass
    * - hold at FF
-     - -0.1 to +1.3 ps
-     - -1.8 to +1.9 ps
-     - -7.6 ps
+     - +0.5 to +2.3 ps
+     - -0.3 to +1.9 ps
+     - -5.1 ps
      - pass
 
-The views read at most 3.1 ps optimistic. For setup at SS they read the scan
-turns 27.0 ps pessimistic, which gives the core less slack than the layout
-has, never more. The tile's outputs are driven by inverters of drive 5: with
+The views read at most 3.2 ps optimistic. For setup at SS they read the scan
+turns 21.8 ps pessimistic, which gives the core less slack than the layout
+has, never more. From release 1.4 the scan turn is launched by a spare
+flip-flop, the last of each tile's ``e`` chain. The views are written with
+gate inputs on one net timed one at a time, as sign-off does (release 1.3:
+3.1 ps optimistic, 27.0 ps on the turns). The tile's outputs are driven by inverters of drive 5: with
 drive 1 a drain output's hold read 10.3 ps optimistic at SS in release 1.1's
 development, and with LVT inverters of drive 3 11.9 ps, because a weak
 driver's delay follows the load that each extraction gives the pin.
+
+Spare cells and changes in metal
+--------------------------------
+
+From release 1.4 both levels carry spare cells in their base layers: sixteen
+clusters in every tile, so 256 in the tile array, and sixteen in the strip.
+A cluster holds two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an
+XOR2, a BUFx4, one clock gate, two scan flip-flops and a TIEHI and a TIELO
+cell, named ``spare_C_R_role`` (specification, Spare cells). The hand-off
+netlists carry them. The abstract, the pins and their order, and the timing
+views are as before. The spare flip-flops close each chain of their level, so
+every tile chain is 16 flip-flops longer and each strip chain too (see Scan).
+
+A later change to the logic is made in metal alone on the released layout.
+It may change M1 to M4 and the vias up to V3. Everything below (cells and
+their places, wells, implants, fill) stays as released, and so do the
+tile's M5 and M6 and the top's M5 to M9, with the reserved M7 tracks and the
+supply grid, so that the change costs the fewest masks and leaves the
+supplies, the pins and the abstract unchanged. A spare gate is used by moving
+its inputs off its cluster's tie nets onto the new signals and joining its
+output to its loads. A spare flip-flop is used by moving its D pin off the
+TIELO net and its clock gate's functional enable onto the enable that the
+change needs. Its clock, SE and scan link stay as built, so the tree and the
+chains are unchanged and the links' hold repair still holds. A change can
+add no cell, so a hold fix in metal takes a spare buffer or inverter pair as
+delay.
+
+The router alone cannot keep the held layers on a routed database: it moves
+neighbouring wires and clock trunks whatever their wire type, and a lower top
+layer stops at the old route guides. The change is therefore routed in a
+scratch session read from the released DEF, not from the database, in which
+every net that the change does not touch is made special, with its shapes as
+special wiring, and the changed nets route on M1 to M4 alone. Their new
+wiring is then spliced into the released DEF, and the GDS is streamed from
+the patched DEF in the flow's folder, where the layer file finds its LEFs.
+The change's sign-off compares the result with the released layout under
+[frozen], with ``base_layers`` kept and M5 and above listed as layers that
+may not change. No change in metal has been made yet, so this method is
+written down and not yet run.
 
 Block views
 -----------
 
 The block's Liberty views are written from the routed top, one corner a
-session, with the tiles timed by their own views and the layout tool's
-extraction, and from the functional constraints without their driving cells.
+session, with the tiles timed by their own views and sign-off's parasitics,
+and from the functional constraints without their driving cells.
 ``make block-view-match`` compares them with the flat timing of the routed
 block (the tiles' netlists and sign-off's parasitics) at every port: setup
 and hold from each input to its first registers, and the latest and earliest
@@ -612,7 +660,7 @@ at most 15 ps pessimistic. They are written from sign-off's parasitics, the
 ones that the hand-off carries, after the top's sign-off run. Written from the
 layout tool's own extraction, as up to release 1.2's first run, they read
 12.4 ps optimistic at SS on ``dr_data[61]``, because the two extractions alone
-moved the flat port slacks by -9.5 to +8.1 ps. Release 1.3's run gave:
+moved the flat port slacks by -9.5 to +8.1 ps. Release 1.4's run gave:
 
 .. list-table::
    :header-rows: 1
@@ -623,22 +671,40 @@ moved the flat port slacks by -9.5 to +8.1 ps. Release 1.3's run gave:
      - most pessimistic
      - verdict
    * - SS
-     - +3.8 ps, earliest clock to ``scan_out[0]``
-     - -8.4 ps, hold of ``op_data[70]``
+     - +4.4 ps, earliest clock to ``scan_out[3]``
+     - -6.2 ps, latest clock to ``scan_out[3]``
      - pass
    * - TT
-     - +2.5 ps, earliest clock to ``scan_out[2]``
-     - -8.1 ps, hold of ``op_data[104]``
+     - +3.2 ps, earliest clock to ``scan_out[3]``
+     - -4.1 ps, latest clock to ``scan_out[3]``
      - pass
    * - FF
-     - +1.5 ps, earliest clock to ``scan_out[3]``
-     - -7.4 ps, hold of ``op_data[120]``
+     - +1.7 ps, earliest clock to ``scan_out[1]``
+     - -2.4 ps, latest clock to ``scan_out[3]``
      - pass
 
-On 93bf0b4's layouts, before the output inverters had drive 5, the setup of
-``op_data[0]`` read 16.7 ps pessimistic at SS, over the 15 ps allowed; those
-inputs run about 80 um from their pins to the operation port, and their
-reading moves with the top's placement.
+At SS every input reads within -0.3 ps of flat timing on hold and within
+-3.2 ps on setup. The worst ports are now the scan outputs of the tile rows,
+which the last spare flip-flop of tile column 0's ``w`` chain drives.
+
+On 93bf0b4's layouts the setup of ``op_data[0]`` read 16.7 ps pessimistic
+at SS, over the 15 ps allowed, and on release 1.3's layouts the hold of
+``op_data[70]`` read 8.4 ps pessimistic. The cause is in how the views were
+written. The layout tool times the inputs of a gate that carry one signal as
+switching together, and sign-off's timer times them one at a time. Every
+``op_data`` bit reaches the operation port's head register through a
+multiplexer (AO32) with two inputs on that bit, whose falling output is then
+10 to 14 ps faster at SS in the view. A port reads pessimistic only where
+that path through the multiplexer comes within those 10 to 14 ps of the
+port's tightest path, and how close it comes depends on the hold cells and
+wire that placement and repair leave on each branch, so the reading moved
+with the top's placement. On release 1.3's layout the error predicted from
+this, port by port, matched the reading within 0.3 ps on all 256 bits. From
+release 1.4 both the tile's views and the block's are written with such
+inputs timed one at a time (tools/view_timing.tcl), and release 1.3's views
+rewritten so read at most 0.3 ps pessimistic on hold. In silicon the two
+inputs do switch together, so the multiplexer's early delay is probably
+shorter than its library arc, which neither sign-off nor the views count.
 
 The top's outputs have no buffers, so each is driven by its register's
 inverter alone, of drive 5, whose delay follows the load that the extraction
@@ -649,7 +715,7 @@ Shift mode gives the same figures at each corner. A view with one arc moved by
 with a port's arcs removed each fail the check.
 
 The views' own session, in ``build/top/views``, reports a worst hold slack of
-+9.2 ps at FF in release 1.3's run, equal to sign-off's (release 1.2: +7.3 ps
++7.6 ps at FF in release 1.4's run, equal to sign-off's (release 1.2: +7.3 ps
 against +9.0 ps). That figure is of the session, not of the view. The session reads no driving cell, which cost 2.1 ps on the worst input
 path in release 1.1. Since release 1.2's final run it reads sign-off's
 parasitics before its constraints, so its reference flip-flop for the port
@@ -659,9 +725,9 @@ the budgets, and the comparison above times the views themselves.
 Known limits and open items
 ---------------------------
 
-Release 1.3 is the current release: one ``make signoff`` from a
-clean clone of f89f1a0 passed every step, ``signoff run --release`` passed on
-both levels, and 502578f adds the figures that run recorded. The
+Release 1.4 is the current release: one ``make signoff`` from a
+clean clone of 080971b passed every step, ``signoff run --release`` passed on
+both levels, and b8514bc adds the figures that run recorded. The
 release record in the project's runs gives the verdict lines of each release
 build.
 
@@ -672,21 +738,25 @@ build.
    * - item
      - status
    * - timing with the reserved M7 tracks filled
-     - Passes in release 1.3's run (setup at SS +12.8 ps, hold at FF +3.5 ps after the clock movement). The bound on the clock movement is
+     - Passes on release 1.4's layouts (setup at SS +8.3 ps, hold at FF +2.4 ps after the clock movement). The bound on the clock movement is
        pessimistic where launch and capture share part of the tree.
    * - L2 wires over the block
      - All 1,631 reserved tracks route in detail over the abstract. The trial
        routes no chip net beside them, does not take the wires up to M8, and
        runs the global step without capacity limits.
    * - block Liberty views
-     - Written from sign-off's parasitics; at most 3.8 ps optimistic and 8.4 ps pessimistic in release 1.3's run.
+     - Written from sign-off's parasitics, with gate inputs on one net timed
+       one at a time; at most 4.4 ps optimistic and 6.2 ps pessimistic in
+       release 1.4's run.
    * - tile Liberty views
      - The views read up to 31.8 ps pessimistic on the four scan turns, within
        the 40 ps allowed.
    * - constraints
      - The hand-off files name their reference flip-flop, one file a mode
        and corner, and source nothing. Every endpoint's slack matches
-       sign-off's within 0.01 ps in release 1.3's run.
+       sign-off's within 0.01 ps in release 1.4's run. Every mode's
+       constraints hold the spare clock gates' enables at 1 for the timer,
+       which warns that the value differs from the tie cell's.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
        their condition.
    * - parasitics
@@ -715,6 +785,6 @@ build.
      - The top's last hold repair works to 10 ps past zero, and each strip
        register whose hold the reserved M7 tracks shorten gets its own loss
        on top, from timing of the routed top with and without those tracks
-       filled. In release 1.3's run the worst hold at FF at sign-off was
-       +9.2 ps, and the strip's hold cells take 4.24% of its cell area
-       (7.57% in release 1.2), all of them LVT.
+       filled. In release 1.4's run the worst hold at FF at sign-off was
+       +7.6 ps, and the strip's hold cells take 3.21% of its cell area
+       (4.24% in release 1.3, 7.57% in release 1.2), all of them LVT.

@@ -407,7 +407,15 @@ every neighbour net is a straight wire across its channel. The tile pitch
 (tile and channel) is therefore a multiple of 8.64 um in y and of 1.728 um in
 x, and the margins and the strip's east edge lie on the same grid.
 
-The tile is sized from its synthesized area at 56% utilization. Channels
+The tile is sized from its synthesized area at 56% utilization. The outline
+is fixed since RTL freeze, so the utilization at the floorplan follows the
+synthesized area alone, and the floorplan rules check holds it within 2
+points of 56%, a change of 3.6% in cell area. One commit always synthesizes
+to the same netlist (the same at 2, 4, 8 and 12 threads), so the tolerance
+covers no spread between runs. It covers the area's moves between releases:
+55.5% in releases 1.0.1 and 1.2, and 57.0% in releases 1.3 and 1.4, since
+synthesis maps in LVT alone. The spare cells enter after global placement and
+add 0.8 points from there on. Channels
 between tiles, and between the strip and tile column 0, are at most 10 um.
 Margins on the north, south and east sides are about 6 um. The strip is about
 30 um wide. Its width is set by the vertical buses: B at 128 bits to four
@@ -562,13 +570,112 @@ the tile's feed points. The top's feed points are bumps on a 43.2 um grid for
 each rail, on every second M9 strap, with VSS offset by half a step and each
 bump spanning 16 um of its strap.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change
+to the logic can be made in metal alone. A spare cluster is one run of cells
+along a row. Its cells are LVT, the threshold that synthesis maps to, in the
+smallest sizes that the flow allows (the xp sizes are barred from synthesis
+and repair). The clock gate is the design's own master, the RVT ``ICGx1`` of
+``mxu_clock_gate``, and the flip-flops are the design's own scan flip-flop.
+
+===================== ======================== ====== ========================
+role                  cell                     width  inputs held by
+===================== ======================== ====== ========================
+``nand_0``            NAND2x1_ASAP7_75t_L      0.324  TIELO
+``nand_1``            NAND2x1_ASAP7_75t_L      0.324  TIEHI
+``nor_0``             NOR2x1_ASAP7_75t_L       0.324  TIELO
+``nor_1``             NOR2x1_ASAP7_75t_L       0.324  TIEHI
+``inv_0``             INVx1_ASAP7_75t_L        0.162  TIELO
+``inv_1``             INVx1_ASAP7_75t_L        0.162  TIEHI
+``aoi22``             AOI22x1_ASAP7_75t_L      0.540  TIELO
+``tie_high``          TIEHIx1_ASAP7_75t_L      0.162
+``tie_low``           TIELOx1_ASAP7_75t_L      0.162
+``oai22``             OAI22x1_ASAP7_75t_L      0.540  TIEHI
+``xor2``              XOR2x1_ASAP7_75t_L       0.648  TIELO
+``buffer``            BUFx4_ASAP7_75t_L        0.378  TIELO
+``gate``              ICGx1_ASAP7_75t_R        0.972  ENA on TIELO, SE on
+                                                      ``scan_en``, CLK on the
+                                                      tree
+``flop_0``            SDFHx1_ASAP7_75t_L       1.350  D on TIELO, SE on
+                                                      ``scan_en``, CLK on the
+                                                      gate, SI in a chain
+``flop_1``            SDFHx1_ASAP7_75t_L       1.350  as ``flop_0``
+===================== ======================== ====== ========================
+
+Widths are in um, from the kit's LEF. A cluster takes 7.722 um of row, or
+2.085 um2 at the row height of 0.27 um, and sixteen take 33.4 um2. The tie
+cells' outputs hold every spare input of their own cluster and nothing else.
+The logic gates' outputs are open. Each instance is named
+``spare_C_R_role`` after its cluster's column C and row R on the grid, and
+its nets ``spare_C_R_high``, ``spare_C_R_low``, ``spare_C_R_clock`` and
+``spare_C_R_flop_N_out``.
+
+The cluster's clock gate takes its clock from the level's tree like any
+other sink and clocks the cluster's two flip-flops. Its functional enable is
+tied low and its test enable is ``scan_en``, so the spare flip-flops take no
+clock edge in functional mode and load the TIELO level at each edge in shift
+mode. They are stitched into the level's chains with SE on ``scan_en``, so
+full scan holds without exception and their scan links get hold repair
+before the base layers are fixed. The spare flip-flops of each chain come
+last in it, in a sweep of their own: in functional mode they hold their
+power-up value, and there it reaches only the chain's scan output, which the
+equivalence proof leaves out. Inside a chain it would reach the next
+flip-flop's scan input, and the proof that ``scan_en`` masks it stays
+undecided.
+
+The timer takes a clock gate whose functional enable is tied low as closed
+even while its test enable is high. Every mode's constraints therefore hold
+the spare gates' enables high for the timer, so that the spare flip-flops
+and their scan links are timed in shift mode and appear in the timing views.
+In functional mode that only adds links that never switch. The clock figures
+of the functional mode (insertion delay, skew) leave the spare flip-flops
+out, because they take no clock edge there.
+
+Clusters stand on a regular grid over the region that holds the level's own
+logic. In the tile that is the core, 63.45 um square, with four by four
+clusters at a pitch of 15.86 um. In the top it is the strip, 30.618 um wide
+and 285.39 um high, with one column of sixteen clusters at a pitch of
+17.84 um along its middle. The top's cells outside the strip are the clock
+tree's buffers, the scan turns and the tie cells of the east margin, with no
+logic of the function, so they get no cluster. Every point of a grid cell
+lies within half a pitch in x plus half a pitch in y of its centre in
+Manhattan wire: 15.86 um in the tile and 24.23 um in the strip. A cluster
+stands within a few tenths of a micron of its grid point, where the free
+sites allow, so the specification's limits on the worst distance from a
+placed cell's centre to a cluster's centre are 16.5 um in the tile and
+25.0 um in the strip.
+
+Clusters keep out of a band of 3.0 um along every edge of the region that
+holds pins, where the port registers sit, and at the top out of the column
+from the westmost of the fixed cells that drive tile column 0 to the strip's
+east edge. Taps and other fixed cells inside a cluster's run are stepped
+over. The clusters are placed after global placement, in free sites found
+from the core, the rows, the fixed cells and the keep-outs, and are fixed
+before detailed placement legalizes the other cells around them. The gates
+and tie cells take ``dont_touch`` at once. The clock gates and flip-flops
+stay free until the tree and the scan links are built, because the tree
+builder stops on a held flip-flop, and take ``dont_touch`` from the hook
+after the tree on. That hook stops the flow unless every spare clock gate
+hangs on a buffer of the tree and every spare flip-flop on its own gate.
+
+Spares are counted apart in every figure that the specification compares
+with a planned size: synthesis never sees them, so synthesized cells and the
+cell counts by unit leave them out. They are counted in with every share and
+budget that the layout carries: utilization after global placement, the SLVT
+share, the hold cells' share, power and IR drop. Their tied inputs are
+constants, and equivalence compares the final netlist with the RTL on the
+function, where a spare drives nothing.
+
 Budgets
 -------
 
 ============================================ ================= ==================================
 budget                                       limit             held by
 ============================================ ================= ==================================
-tile utilization                             56%               floorplan rules check
+tile utilization                             56%, within 2     floorplan rules check
+                                             points
 channel width                                at most 10 um     floorplan rules check
 SLVT cells, tile and strip                   at most 35%       own measurement script
 clock skew, all tiles and the strip          at most 100 ps    own measurement script
@@ -581,6 +688,8 @@ static IR drop                               1.0% tile, 2.0%   sign-off ir
                                              top
 column-result latency                        at most 30        bench figure
 throughput                                   at least 59.0     bench figure
+spare clusters                               16 a level        own measurement script
+spare reach, tile and strip                  16.5 um, 25.0 um  own measurement script
 ============================================ ================= ==================================
 
 Tile port budgets
@@ -645,4 +754,6 @@ rebuilt from its own commit, cbbe4d0. Release 1.3, the 1.0 GHz grade, keeps
 release 1.2's RTL: restructured logic in the multiplier and the accumulate
 loop was tried and gave no setup at sign-off once synthesis mapped in LVT
 (run record Speed grade at 1.0 GHz). Release 1.2's database is rebuilt from
-its own commit, 4abc060.
+its own commit, 4abc060. Release 1.4 keeps the same RTL and adds the spare
+cells of section Spare cells in the layout alone; release 1.3's database is
+rebuilt from its own commit, 502578f.

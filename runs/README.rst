@@ -340,3 +340,47 @@ markers that stock blocks also show.
      - 0
      - 2,465.6 (tile), 2,353.8 (top)
      - release.rst
+   * - spare cells, first build: spare flip-flops inside the chains (tile sign-off, full)
+     - working tree of abf5323 before its chain order and constraints
+     - tile
+     - GDS, sign-off FAIL (equiv, constrained)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - spare_cells.rst
+   * - spare cells, development build: spares closing the chains, enables held for the timer
+     - abf5323, 9ecafeb
+     - tile, top
+     - GDS
+     - +17.7 (tile), +72.8 (top)
+     - 0
+     - +8.4, +7.6
+     - 0, 9
+     - 0
+     - 2,508.9 (tile), 2,389.7 (top)
+     - spare_cells.rst
+   * - release 1.4 first run: make signoff from a clean clone, m7-filled failed (spare flip-flops left out of its clock table)
+     - 560490d
+     - tile, top
+     - GDS, hand-off
+     - +17.7 (tile), +72.8 (top)
+     - 0
+     - +8.4, +7.6
+     - 0, 6
+     - 0
+     - 2,508.9 (tile), 2,389.7 (top)
+     - release.rst
+   * - release 1.4: make signoff from a clean clone, sign-off recording, then --release at both levels
+     - 080971b
+     - tile, top
+     - GDS, hand-off
+     - +17.7 (tile), +72.8 (top)
+     - 0
+     - +8.4, +7.6
+     - 0, 6
+     - 0
+     - 2,508.9 (tile), 2,389.7 (top)
+     - release.rst

@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells in the base layers of both
+levels (runs/spare_cells.rst). A clean clone of 080971b, with an empty build
+folder and the locked limits beside it, ran ``make signoff`` once at 8
+threads with ``SIGNOFF_FLAGS=--record``, so that sign-off wrote the run's own
+figures into runs/signoff.csv. Every step passed::
+
+    commit 080971b03846638b840a5b68e306b35364563091, 8 threads, started 2026-12-25 19:03 UTC
+    PASS  tile-layout  81 s
+    PASS  top-layout  223 s
+    PASS  signoff-mxu_tile  585 s
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  signoff-mxu  1577 s
+    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  block-views  6 s
+    PASS  spare-power  126 s
+    PASS  measure  871 s
+    PASS  scan-shift  4 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  1207 s
+    PASS  check-block-lef  2 s
+    PASS  view-match  651 s
+    PASS  block-view-match  680 s
+    PASS  handoff-sdc-check  92 s
+    PASS  l2-trial  1 s
+    PASS  handoff  0 s
+    ended 2026-12-25 20:45 UTC
+    every step passed
+
+``signoff run --release`` ran on the tile and then on the top as soon as the
+top's sign-off step had recorded, beside ``make signoff``'s own checks; each
+compared its figures with the file that the run had recorded::
+
+    signoff run signoff/mxu_tile.toml --release   (473 s, beside measure and a CI run)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (1,497 s, beside measure, m7-filled and a CI run)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed, 16 of 16 at each level.
+
+Commit b8514bc carries that runs/signoff.csv and differs from 080971b in
+that file only, so release 1.4 is b8514bc and its layouts are those of this
+run. The hand-off manifest of this run names 080971b "with 1 files changed
+or new against it", which is that file.
+
+The first release run, a clean clone of 560490d, failed one step. Its
+layouts and sign-off results were the same as those above, to the byte for
+both DEFs, and every other step passed::
+
+    PASS  signoff-mxu_tile  474 s
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  signoff-mxu  1384 s
+    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  m7-filled  1125 s
+    FAIL hold at SS with filled M7 tracks: build/m7_filled/hold/SS.paths: the register of spare_0_8_flop_0/QN has no clock arrival
+    FAIL hold at FF with filled M7 tracks: build/m7_filled/hold/FF.paths: the register of spare_0_13_flop_1/QN has no clock arrival
+
+The constraints hold the spare gates' enables for the timer, so hold paths
+start at spare flip-flops, while the clock-arrival table of ``m7-filled``
+still left the spare flip-flops out. 080971b puts them back in; the check
+then passed on that run's layouts (setup at SS +8.3 ps, hold at SS +10.5 ps and at FF +2.4 ps, each after its clock movement). That run was stopped before its
+``--release`` runs, and the release run above was started from 080971b.
+
+Sign-off's figures of the release run:
+
+================================ ============ ============
+figure                           ``mxu_tile`` ``mxu``
+================================ ============ ============
+power at TT, workload (mW)       6.412        108.90 (strip 6.31)
+setup at SS                      +17.7 ps     +72.8 ps
+hold at FF                       +8.4 ps      +7.6 ps
+IR drop, worst rail              0.28%        0.97%
+clock slew at TT, worst pin      38.4 ps      32.5 ps
+synthesized cells                15,585       7,959
+placed cells                     18,144       12,280
+leakage at TT                    0.021 mW     strip 0.026 mW
+timed endpoints                  10,742       26,860
+mutants, all and control         29/30, 17/20 29/30, 19/20
+================================ ============ ============
+
+The bad-input runs of the project's checks on this run's layouts, after
+``make signoff`` had ended::
+
+    measure-tests exit 0 180 s
+    check-block-lef-tests exit 0 10 s
+    l2-trial-tests exit 0 0 s
+    view-match-tests exit 0 15 s
+    block-view-match-tests exit 0 23 s
+    handoff-sdc-tests exit 0 11 s
+    m7-filled-tests exit 0 238 s
+
+Each caught its bad input, the two of the spare-cell measurement among them
+(a cluster removed from the placed tile, a spare input taken off its tie
+cell).
+
 Release 1.3
 -----------
 

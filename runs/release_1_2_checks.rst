@@ -59,13 +59,13 @@ sessions, and again behind them.
 
 Views so written from release 1.2's layout, against the same flat tables:
 
-====== ================================ ================================
-corner before (layout tool's extraction) after (sign-off's)
-====== ================================ ================================
-SS     +12.4 to -13.7 ps, FAIL          +3.2 to -5.6 ps
-TT     +8.1 to -9.0 ps                  +2.0 to -3.1 ps
-FF     +6.2 to -6.4 ps                  +1.3 to -2.4 ps
-====== ================================ ================================
+====== ================================= ================================
+corner before (layout tool's extraction)  after (sign-off's)
+====== ================================= ================================
+SS     +12.4 to -13.7 ps, FAIL           +3.2 to -5.6 ps
+TT     +8.1 to -9.0 ps                   +2.0 to -3.1 ps
+FF     +6.2 to -6.4 ps                   +1.3 to -2.4 ps
+====== ================================= ================================
 
 Timing with the reserved M7 tracks filled (review case S1)
 ----------------------------------------------------------

@@ -45,25 +45,25 @@ take from the accumulate loop (design review, V4).
 Worst setup slack at SS by path class, from sign-off's endpoint list
 (``make slack-classes``), ps:
 
-=================== ======= ==================================================
-class               worst   worst path
-=================== ======= ==================================================
-tile E2             +12.3   ``e1_aligned[19]`` to ``e2_leading_zeros[5]``
-tile column path    +14.9   lane ``result[23]`` to the pair adder's
-                            ``stage_1_total[20]``
-tile multiplier     +18.6   ``m1_word[15]`` to ``m2_word[30]``
-tile E1             +24.9   ``m2_y_bank`` to ``e1_aligned[0]``
-tile ports          +79.9   ``dn_in_tag[0]`` to ``dn_out[54]``
-tile E3             +84.5   ``e2_leading_zeros[5]`` to ``bank_1[29]``
-tile scan           +102.2  the generator to ``scan_out_w``
-tile T0, feedthrough +598.6 ``ctl_q[0]`` to ``sel_line[0]``
-top ports           +27.1   ``op_type[2]`` to ``st_busy``
-top scan            +153.8  ``scan_in[2]`` to tile (2, 0)'s ``scan_in_e``
-strip S0            +161.2  ``head_valid`` to ``head_data[59]``
-strip drain buffer  +191.8  ``ptr_q[1]`` to ``dr_data[197]``
-strip S1            +449.8  ``rst_n`` to ``s1_ctl[6]``
-strip S2            +627.9  ``s1_data[253]`` to ``ab_out[637]``
-=================== ======= ==================================================
+==================== ======= ==================================================
+class                worst   worst path
+==================== ======= ==================================================
+tile E2              +12.3   ``e1_aligned[19]`` to ``e2_leading_zeros[5]``
+tile column path     +14.9   lane ``result[23]`` to the pair adder's
+                             ``stage_1_total[20]``
+tile multiplier      +18.6   ``m1_word[15]`` to ``m2_word[30]``
+tile E1              +24.9   ``m2_y_bank`` to ``e1_aligned[0]``
+tile ports           +79.9   ``dn_in_tag[0]`` to ``dn_out[54]``
+tile E3              +84.5   ``e2_leading_zeros[5]`` to ``bank_1[29]``
+tile scan            +102.2  the generator to ``scan_out_w``
+tile T0, feedthrough +598.6  ``ctl_q[0]`` to ``sel_line[0]``
+top ports            +27.1   ``op_type[2]`` to ``st_busy``
+top scan             +153.8  ``scan_in[2]`` to tile (2, 0)'s ``scan_in_e``
+strip S0             +161.2  ``head_valid`` to ``head_data[59]``
+strip drain buffer   +191.8  ``ptr_q[1]`` to ``dr_data[197]``
+strip S1             +449.8  ``rst_n`` to ``s1_ctl[6]``
+strip S2             +627.9  ``s1_data[253]`` to ``ab_out[637]``
+==================== ======= ==================================================
 
 The top's worst path at 1.111 ns, ``scan_in[2]`` into tile (2, 0)'s
 ``scan_in_e`` (+34.9 ps at a 500 ps budget), reads +153.8 ps with the

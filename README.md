@@ -8,28 +8,28 @@ maxima and column sums. It is hardened on ASAP7 at 1.0 GHz (1.000 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-The current release is 1.3 (commit 502578f), the 1.0 GHz speed grade of
-release 1.2. It replaces the 900 MHz block without change to the function, the
-cycle behaviour at any port, the outline, pins, pin order, layers or reserved
-M7 tracks. Its functional port budgets scale with the cycle (operation stream
-and `dr_ready` 450 ps, drain 500 ps, `op_ready` and status 550 ps, `scan_in`
-250 ps), and its power goals are 6.5 mW a tile and 110.0 mW for the block at
-TT. The RTL is release 1.2's. What closed it is the flow: synthesis maps in
-LVT and only the repairs place SLVT, on paths that miss setup; the strip's
-clock branch is matched to the array again after setup repair; and the routed
-top's last hold repair gives each strip register its own margin for the
-reserved M7 tracks, from timing with those tracks filled, with the same LVT
-hold cells as every other repair; every output inverter has drive 5
-(runs/speed_grade.rst, runs/top_m7_hold.rst). A clean clone of f89f1a0, with
-an empty build folder and the locked limits beside it, ran `make signoff` once
-with every step passing and SIGNOFF PASS at both levels, and `signoff run
---release` passed on both levels; 502578f adds only the runs/signoff.csv that
-this run recorded (runs/release.rst). The block draws 107.65 mW at TT on the
-workload run (goal 110.0 mW) and a tile 6.337 mW (goal 6.5 mW).
+The current release is 1.4 (commit b8514bc), release 1.3 with spare
+cells in the base layers of both levels, so that a later change to the logic
+can be made in metal alone. Each tile and the strip hold sixteen clusters of
+fifteen cells (two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an
+XOR2, a BUFx4, the design's clock gate, two scan flip-flops, a TIEHI and a
+TIELO), on a 4 x 4 grid in the tile and in one column along the strip; the
+spare flip-flops take no clock edge in functional mode and close the scan
+chains (doc/specification.rst, Spare cells; runs/spare_cells.rst). The
+function, the cycle behaviour at every port, the outline, pins, pin order,
+layers, reserved M7 tracks, clock, port budgets and every target are release
+1.3's. A clean clone of 080971b, with an empty build
+folder and the locked limits beside it, ran `make signoff` once with every
+step passing and SIGNOFF PASS at both levels, and `signoff run --release`
+passed on both levels; b8514bc adds only the runs/signoff.csv that this
+run recorded (runs/release.rst). The block draws 108.90 mW at TT on the
+workload run (goal 110.0 mW) and a tile 6.412 mW (goal 6.5 mW); the spare
+cells themselves take 5.7 uW a level, and the tile's clock tree, which reaches
+their sixteen clock gates, 0.047 mW more.
 
-Release 1.2 (commit 4abc060), the 900 MHz block, is rebuilt from its own
-commit by `make signoff` there, as are release 1.1 (cbbe4d0) and release
-1.0.1 (5d59b97).
+Release 1.3 (commit 502578f), the same block without spare cells, is rebuilt
+from its own commit by `make signoff` there, as are release 1.2 (4abc060,
+900 MHz), release 1.1 (cbbe4d0) and release 1.0.1 (5d59b97).
 
 ![routed top](runs/mxu_routed.png)
 
@@ -39,49 +39,56 @@ runs/mxu_tile_routed.png.
 
 ## Targets and results
 
-The figures below are from release 1.3's run (runs/release.rst): one `make
-signoff` from a clean clone of f89f1a0, with an empty build folder and the
+The figures below are from release 1.4's run (runs/release.rst): one `make
+signoff` from a clean clone of 080971b, with an empty build folder and the
 locked limits beside it, at 8 threads, which rebuilt both levels to GDS,
 gave SIGNOFF PASS on the tile and the top and passed every project check, and
-`signoff run --release` on both levels. Release 1.2's figures, from its
-final run at 1.111 ns (commit 4abc060), stand beside them.
+`signoff run --release` on both levels. Release 1.3's figures, from its
+release run (commit f89f1a0), stand beside them. The limits are release
+1.3's.
 
-| target | limit (release 1.3) | release 1.3 | release 1.2 | source |
+| target | limit | release 1.4 | release 1.3 | source |
 | --- | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | PASS, 28 checks with the record; release bars pass | PASS, 28 | sign-off |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks with the record, with the tile's run beneath it; release bars pass | PASS, 30 | sign-off |
-| clock mx_clk | 1.000 ns at SS (1.111 ns in release 1.2) | 1.000 ns | 1.111 ns | limits |
-| power, tile (TT, workload) | at most 6.5 mW (5.85 mW at 1.111 ns) | 6.337 mW | 5.640 mW | sign-off |
-| power, block (TT, workload) | at most 110.0 mW (99.0 mW at 1.111 ns) | 107.65 mW (16 tiles 101.39, strip 6.25) | 95.93 mW (90.23, 5.70) | sign-off |
-| timing, tile | setup at SS, hold at FF | setup +23.3 ps, hold +8.9 ps | +17.2, +9.2 | sign-off |
-| timing, top | setup at SS, hold at FF | setup +52.3 ps, hold +9.2 ps | +34.9, +9.0 | sign-off |
-| port budgets, functional | inputs 450 ps (`scan_in` 250 ps), drain 500 ps, `op_ready` and status 550 ps | every port met, worst `op_type[1]` +52.3 ps | 500, 555, 610 ps: met | sign-off |
-| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +316.0 ps, hold +18.4 ps at SS and +18.6 ps at FF; every path: setup +23.3 ps, hold +18.4 ps at SS and +8.9 ps at FF | neighbour +437.5, +15.3, +19.1; every path +17.2, +15.3, +9.0 | `make measure-flat-timing` |
-| flat timing, reserved M7 tracks filled (review cases S1, V2, V4) | setup at SS, hold at SS and FF | setup +12.8 ps at SS, hold +16.8 ps at SS and +3.5 ps at FF, each after its clock movement | +7.6, +13.8, +3.0 | `make m7-filled` |
-| tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 3.1 ps optimistic (SS, TT and FF); up to 27.0 ps pessimistic on the scan turn | +5.7, -31.8 | `make view-match` |
-| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +3.8 to -8.4 ps at SS, +2.5 to -8.1 at TT, +1.5 to -7.4 at FF | +3.2 to -5.6 at SS | `make block-view-match` |
-| hand-off constraints against sign-off | worst slacks and every endpoint within 1 ps | 32 of 32 worst slacks within 0.05 ps; every endpoint within 0.01 ps | 32 of 32 within 0.05 ps | `make handoff-sdc-check` |
-| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds; 3,261 M7 tracks obstructed, the 1,631 reserved ones open | every rule holds | `make check-block-lef` |
+| sign-off, tile | SIGNOFF PASS | PASS, 27 checks with the record; `--release` PASS, 28 checks, record 16 of 16 | PASS, 28 | sign-off |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks with the record, with the tile's run beneath it; `--release` PASS, 30 checks, record 16 of 16 | PASS, 30 | sign-off |
+| clock mx_clk | 1.000 ns at SS | 1.000 ns | 1.000 ns | limits |
+| power, tile (TT, workload) | at most 6.5 mW | 6.412 mW | 6.337 mW | sign-off |
+| power, block (TT, workload) | at most 110.0 mW | 108.90 mW (16 tiles 102.59, strip 6.31) | 107.65 mW (101.39, 6.25) | sign-off |
+| timing, tile | setup at SS, hold at FF | setup +17.7 ps, hold +8.4 ps | +23.3, +8.9 | sign-off |
+| timing, top | setup at SS, hold at FF | setup +72.8 ps, hold +7.6 ps | +52.3, +9.2 | sign-off |
+| port budgets, functional | inputs 450 ps (`scan_in` 250 ps), drain 500 ps, `op_ready` and status 550 ps | every port met | every port met | sign-off |
+| spare cells | 16 clusters of 15 cells at each level, every input tied in its cluster, each spare flip-flop in one chain | 16 and 16, every rule of the measurement holds | none | `make measure-spares` |
+| spare reach (Manhattan, cell to cluster centre) | 16.5 um tile, 25.0 um strip | 15.69 um, 24.03 um | none | `make measure-spares` |
+| spare cells' area | counted in every share | 1.33% of the tile's cell area, 1.40% of the strip's (33.4 um2 each) | none | `make measure-spares` |
+| spare cells' power, each level | counted in the power goals | 5.7 uW on the workload at TT (0.25 uW leakage; 2.48 uW at SS), 5.3 to 5.5 uW of clock in shift mode at TT; the tile's tree 0.047 mW more | none | `make spare-power`, sign-off |
+| flat timing, tile-to-tile and tile-to-strip | setup at SS, hold at SS and FF | neighbour paths: setup +303.1 ps, hold +16.9 ps at SS and +22.9 ps at FF; every path: setup +17.7 ps, hold +16.9 ps at SS and +7.6 ps at FF | neighbour +316.0, +18.4, +18.6; every path +23.3, +18.4, +8.9 | `make measure-flat-timing` |
+| flat timing, reserved M7 tracks filled (review cases S1, V2, V4) | setup at SS, hold at SS and FF | setup +8.3 ps at SS, hold +10.5 ps at SS and +2.4 ps at FF, each after its clock movement | +12.8, +16.8, +3.5 | `make m7-filled` |
+| tile views against flat timing | at most 10 ps optimistic, 40 ps pessimistic | at most 3.2 ps optimistic (SS, TT and FF); up to 21.8 ps pessimistic on the scan turn | +3.1, -27.0 | `make view-match` |
+| block views against flat timing, every port | at most 10 ps optimistic, 15 ps pessimistic | +4.4 to -6.2 ps at SS, +3.2 to -4.1 at TT, +1.7 to -2.4 at FF; at SS every input reads within -0.3 ps on hold and -3.2 ps on setup | +3.8 to -8.4 at SS | `make block-view-match` |
+| hand-off constraints against sign-off | worst slacks and every endpoint within 1 ps | 32 of 32 worst slacks within 0.04 ps; every endpoint (26,860 at the top, 10,742 in the tile) within 0.01 ps | 32 of 32 within 0.05 ps; every endpoint within 0.01 ps | `make handoff-sdc-check` |
+| block LEF | outline, west pins, free reserved M7 tracks, M8 and M9 supply pins | every rule holds | every rule holds | `make check-block-lef` |
 | L2 routing trial over the block's abstract | every reserved track routed on its track, no violation | 1,631 of 1,631, 0 violations | 1,631 of 1,631 | `make l2-trial` |
+| scan shift through every chain | every chain shifts, no unknown | 6 chains (10,088 four times, 2,192, 2,191), 0 misses | 6 chains (9,960, 2,176, 2,175) | `make scan-shift` |
 | throughput | at least 59.0 products a cycle | 60.87 | 60.87 | bench `test=workload` |
 | column-result latency | at most 30 cycles | 25 | 25 | every bench run |
-| skew, all tiles and the strip | at most 100 ps | 44.7 ps at SS, 26.6 ps at FF (17.0 ps in a tile, 4.4 ps between tile pins, strip 19.7 ps outside the array's arrivals) | 64.5 SS, 31.6 FF | `make measure-skew` |
-| clock insertion delay | planned about 500 ps at SS | mean 429 ps at SS, 263 ps at FF | 405 SS, 249 FF | `make measure-skew` |
-| hold buffers | under 8% of cell area | tile 5.25%, strip 4.24%, block 5.19% | 5.43%, 7.57%, 5.56% | `make measure-cells` |
-| SLVT share | at most 35% in tile and strip | tile 0.4%, strip 0.4% | 2.3%, 0.3% | `make measure-cells` |
-| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.24%, top 0.96% (worst rail) | 0.24%, 0.85% | sign-off |
-| tile utilization | 56% | 57.0% at the floorplan (rules check within 2 points), 56.7% at global placement, 62.1% in the final layout (sign-off) | 55.7% at global placement | floorplan rules check, flow placement log |
+| skew, all tiles and the strip | at most 100 ps | 45.1 ps at SS, 22.8 ps at FF (15.4 ps in a tile, 3.8 ps between tile pins, strip 19.1 ps outside the array's arrivals) | 44.7 SS, 26.6 FF | `make measure-skew` |
+| clock insertion delay | planned about 500 ps at SS | mean 403.3 ps at SS, 248.1 ps at FF | 429 SS, 263 FF | `make measure-skew` |
+| hold buffers | under 8% of cell area | tile 5.39%, strip 3.21%, block 5.26% | 5.25%, 4.24%, 5.19% | `make measure-cells` |
+| SLVT share | at most 35% in tile and strip | tile 0.4%, strip 0.4% | 0.4%, 0.4% | `make measure-cells` |
+| static IR drop | 1.0% tile, 2.0% top (3% per rail) | tile 0.28%, top 0.97% (worst rail) | 0.24%, 0.96% | sign-off |
+| tile utilization | 56%, within 2 points at the floorplan | 57.0% at the floorplan (no spares yet); 59.3% after global placement (58.5% without the spares); 63.2% in the final layout (62.3% without) | 57.0% at the floorplan | floorplan rules check, `make measure-spares` on each stage's layout |
 | channels | at most 10 um | 5.67 um | 5.67 um | `make measure-outline` |
 | outline | rectangle, tiles 4x4, strip on the west, fixed at freeze | 313.092 x 285.39 um (89,353 um2), tile 63.45 x 63.45 um, all 541 ports on the west edge, pins unchanged | same | `make measure-outline`, sign-off goal |
 | free M7 tracks | one in three | 0 shapes on reserved tracks | same | `make measure-m7` |
-| neighbour nets | same track, at most channel + 4 um | all 4,648 pass, longest 5.77 um | all 4,648, longest 5.75 um | `make measure-neighbours` |
-| LANES_PER_TILE | 4 planned, 2 to 4 | 4 (the RTL of release 1.2, whose 2-lane variant passes the bench at 30.43, goal 29.44) | same | `make variant-2` |
+| neighbour nets | same track, at most channel + 4 um | all 4,648 pass, longest 5.77 um | all 4,648, longest 5.77 um | `make measure-neighbours` |
+| LANES_PER_TILE | 4 planned, 2 to 4 | 4 (release 1.2's RTL, whose 2-lane variant passes the bench at 30.43, goal 29.44) | same | `make variant-2` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; top 29 of 30 and 19 of 20, tile 29 of 30 and 17 of 20 | same | sign-off |
 
-Synthesis, which now maps in LVT, gives 15,585 cells a tile and 7,965 in the
-strip. The final layouts hold 17,727 cells a tile and 12,279 at the top, with
-the clock trees, repair and hold cells (release 1.2: 14,810 and 7,956; 17,199
-and 13,605). The plan estimated 28,000 a tile and 17,000 in the strip at four
+Synthesis gives 15,585 cells a tile and 7,959 in the strip; the spare cells
+are added after global placement and are not among them. The final layouts
+hold 18,144 cells a tile and 12,280 at the top, 240 spare cells at each level
+among them, with the clock trees, repair and hold cells (release 1.3: 17,727
+and 12,279). The plan estimated 28,000 a tile and 17,000 in the strip at four
 lanes a tile; four is the largest legal value, so the planned size is
 corrected to these counts, and the limits hold the cell counts to twice the
 synthesized ones.
@@ -146,7 +153,14 @@ placed by the repairs alone under a stated rule, the strip's clock branch
 matched again after setup repair, a per-register M7 hold margin from timing
 with the reserved tracks filled, one list of LVT hold cells for every repair,
 output inverters of drive 5, review rows V1 to V5, and its release run
-(runs/speed_grade.rst, runs/top_m7_hold.rst, runs/release.rst).
+(runs/speed_grade.rst, runs/top_m7_hold.rst, runs/release.rst); release
+1.4, spare cells in the base layers of both levels, placed by script after
+global placement, tied in their clusters, with their flip-flops closing the
+scan chains, the project's measurement of them on both routed levels and its
+bad inputs, their cost in power, review rows W1 to W5, the tile utilization
+tolerance stated with the area's spread, the block views' op_data reading
+traced to the layout tool's joint timing of gate inputs on one net and fixed
+there, and its release run (runs/spare_cells.rst, runs/release.rst).
 
 Open and known limits:
 - The accumulate loop and the multiplier were not restructured. Seven forms
@@ -162,9 +176,33 @@ Open and known limits:
   then changes the layout it was measured on, and `make m7-filled` checks
   the result. Paths into the tiles get no margin (at most 1.9 ps lost,
   against more than 80 ps of slack).
-- `make block-view-match` read 16.7 ps of pessimism on `op_data[0]`'s setup
-  at SS on 93bf0b4's layouts (margin 15 ps), and passed on f89f1a0's; that
-  port's reading moves with each placement of the top.
+- No change in metal has yet been made with the spare cells. The method for
+  one (integration notes, Spare cells and changes in metal; review case W4)
+  is written down and not run, and no sign-off configuration with a
+  [frozen] table on the base layers and on M5 and above exists yet.
+- The timer takes a clock gate whose functional enable is tied low as closed
+  even while its test enable is high. Every mode's constraints therefore
+  hold the spare gates' enables at 1 for the timer (with a warning that the
+  value differs from the tie's), and the project's flat sessions read the
+  kit's libraries with unconditional clock-gate arcs, as sign-off does. In
+  functional mode this times the spare flip-flops' scan links, which never
+  switch there.
+- The spare flip-flops close each chain. Inside a chain, sign-off's
+  equivalence left the second flip-flop of each cluster undecided, because
+  its power-up value reaches the next flip-flop's scan input, which only
+  `scan_en` masks (runs/spare_cells.rst).
+- With the spare cells the tile's setup at sign-off fell from +23.3 to
+  +17.7 ps, and with the reserved M7 tracks filled the top reads setup
+  +8.3 ps and hold at FF +2.4 ps after clock movement (release 1.3: +12.8
+  and +3.5 ps); both still pass. The tile draws 0.075 mW more, mostly in the
+  clock tree that reaches the sixteen spare clock gates.
+- The spare clock gate is the design's own clock-gate master, the RVT ICGx1
+  of the wrapper, and the other spare cells are LVT in x1 sizes and a BUFx4,
+  since the flow bars the xp sizes; a cluster therefore takes 7.7 um of row
+  rather than the plan's 6.7 um.
+- The project's flat sessions print a warning for each spare gate's output,
+  which has no net, when they list the drivers without parasitics; such a
+  pin has nothing to annotate and is not counted.
 - The bound on clock movement in review case S1 adds each pin's movement
   without credit for the clock path that launch and capture share, so it
   reads pessimistic there.
@@ -217,17 +255,20 @@ Open and known limits:
   constraints that name the reference flip-flop instead and source nothing.
 - Clock slew at every clock-tree pin is not measured by a script of the
   project, because no constraint limits clock slew; sign-off's clock slew
-  check passes (32.1 ps at the top and 38.9 ps in the tile at TT, limit 60 ps).
+  check passes (32.5 ps at the top and 38.4 ps in the tile at TT, limit 60 ps).
 - The lock check reads N/A in a checkout that has no locked folder beside it;
   the release checkout had it and passed.
 - The tile's Liberty views are written from the layout tool's extraction,
   since the top is built from them before sign-off runs, and their
   differences from flat timing with sign-off's parasitics come mostly from
-  the two extractions (at most 3.1 ps optimistic and 27.0 ps pessimistic). A
+  the two extractions (at most 3.2 ps optimistic and 21.8 ps pessimistic). A
   weak driver on a pin makes that difference follow the pin's load, so the
   output inverters of both levels have drive 5 (LVT inverters of drive 3 read
   11.9 ps optimistic, over the 10 ps margin, on 93bf0b4's layouts). The
-  block's views are written from sign-off's parasitics.
+  block's views are written from sign-off's parasitics. Both levels' views
+  time gate inputs on one net one at a time, as sign-off does, although in
+  silicon such inputs switch together (the strip's operand multiplexers fall
+  up to 14 ps sooner at SS then), which neither counts.
 - The power figures rest on a simulation without cell delays, so glitch
   power is not counted, by sign-off or by the flow's estimate.
 - The L2 routing trial runs the router's global step without capacity
@@ -256,7 +297,9 @@ tile's and the block's views, the sign-off command on the tile and the top,
 the block's views from sign-off's parasitics, the project's own checks on
 the final layouts (`measure`, `scan-shift`,
 `reset-x-final`, `m7-filled`, `check-block-lef`, `view-match`,
-`block-view-match`, `handoff-sdc-check`, `l2-trial`) and `make handoff`.
+`block-view-match`, `handoff-sdc-check`, `l2-trial`), `make spare-power`
+(what the spare cells cost) and `make handoff`. `make measure` includes
+`measure-spares`, the check of the spare cells on both routed levels.
 Each step's wall time and verdict lines go to
 `build/signoff-steps/summary.txt`, and the call fails if any step fails.
 `make handoff` fills `build/handoff` with both levels' GDS, LEF, Liberty at
