@@ -117,23 +117,29 @@ Status
 st_busy rises after the edge at which a first operand is taken. It falls
 after the edge at which the final drain beat of the product is taken, or, for
 a product that selects no drain, after the edge at which its last operand is
-taken, unless a later product is then open or draining.
+taken, unless a later product is then open or draining. An operand marked last
+that is taken while no product is open raises st_busy in the same way when its
+selection names a drain, until its final drain beat is taken. An operand 000
+taken while no product is open does not raise st_busy.
 
 st_error rises after the edge at which a beat in error is taken, and stays
 high until reset. If that beat is taken at edge A, st_error is low after edge
 A - 1 (unless an earlier beat in error set it) and high after edge A. The
 beats in error are:
 
-================================================ ========
-beat                                             st_error
-================================================ ========
-reserved type (110, 111)                         set
-operand marked first (001, 011) while open       set
-operand marked first after a last operand        not set
-================================================ ========
+============================================================== ========
+beat                                                           st_error
+============================================================== ========
+reserved type (110, 111)                                       set
+operand marked first (001, 011) while open                     set
+operand not marked first (000, 010) while no product is open   set
+operand marked first after a last operand                      not set
+============================================================== ========
 
 Releases 1.0 and 1.0.1 did not set st_error for an operand marked first while
-a product is open. Release 1.1 added it.
+a product is open. Release 1.1 added it. Releases 1.0 to 1.4 did not set
+st_error for an operand not marked first while no product is open. Release 1.5
+added it.
 
 A product is open at the ports from the edge at which its first operand is
 taken until the edge at which an operand marked last is taken, and a reset
@@ -144,29 +150,60 @@ beats were taken in the cycles between F and A. An operand marked first that
 is taken at the edge after a last operand, or later while that product merges
 or its drain is held by dr_ready low, opens the next product and is no error.
 
+An operand not marked first taken at edge A is in error when no product is open
+at A. That is the case when no operand marked first was taken since reset, or
+when an operand marked last was taken at an edge L before A and no operand
+marked first was taken from L + 1 to A - 1. An operand marked last that is
+taken while no product is open leaves no product open, so an operand not
+marked first that follows it is in error too.
+
 Requests that meet
 ------------------
 
-=================================================== ==========================================================
-case                                                outcome
-=================================================== ==========================================================
-mode packet between a product's first and last      applies to that product if accepted before its last
-mode packet while a drain is in flight              the drain in flight keeps its selection
-seed packet in the middle of a product              operands accepted after it use the new sequence
-operand marked first while a product is open        closes nothing, restarts the banks at +0 (the old
-                                                    product is dropped without a drain), and sets
-                                                    st_error
-first and last operand while a product is open      the old product is dropped without a drain, the
-                                                    new one drains as a product of one operand, and
-                                                    st_error is set
-operand marked first after a last, the product      opens the next product, the drain of the closed
-merging or draining                                 one is unchanged, st_error is not set
-operand not marked first after reset                adds into banks of unknown content
-last operand while the previous drain is held       waits in the input buffer, op_ready falls
-reserved type                                       taken, sets st_error, no other effect
-dr_ready low for a long time                        the drain and later last operands wait, nothing is lost
-reset during any transfer                           the transfer is not taken, see Reset
-=================================================== ==========================================================
+============================================================== ==========================================================
+case                                                           outcome
+============================================================== ==========================================================
+mode packet between a product's first and last                 applies to that product if accepted before its last
+mode packet while a drain is in flight                         the drain in flight keeps its selection
+seed packet in the middle of a product                         operands accepted after it use the new sequence
+operand marked first while a product is open                   closes nothing, restarts the banks at +0 (the old product
+                                                               is dropped without a drain), and sets st_error
+first and last operand while a product is open                 the old product is dropped without a drain, the new one
+                                                               drains as a product of one operand, and st_error is set
+operand marked first after a last, during merge or drain       opens the next product, the drain of the closed one is
+                                                               unchanged, st_error is not set
+operand not marked first after reset, before any first         adds into banks of unknown content, steps the generators
+                                                               and sets st_error. An operand marked last among them
+                                                               drains unknown data in the beats that its selection names.
+                                                               The next first operand opens a product as usual
+operand not marked first at the edge after a last              sets st_error, waits in the input buffer as the intake
+                                                               rule requires and adds into the closed product's banks
+                                                               (below). The closed product's drain is unchanged
+operand not marked first while the closed product merges       as at the edge after a last operand
+operand not marked first while a drain is held by dr_ready low sets st_error and adds into the closed product's banks.
+                                                               The held drain is unchanged. An operand marked last waits
+                                                               in the input buffer until that drain's final beat is taken
+operand not marked first after the closed product's drain      sets st_error and adds into the closed product's banks
+operand marked last (010) while no product is open             sets st_error, adds into the closed product's banks,
+                                                               merges them and drains the result with the selection in
+                                                               force when it is taken (below). A zero selection drains
+                                                               nothing. Before any first operand after reset the drain
+                                                               holds unknown data
+last operand while the previous drain is held                  waits in the input buffer, op_ready falls
+reserved type                                                  taken, sets st_error, no other effect
+dr_ready low for a long time                                   the drain and later last operands wait, nothing is lost
+reset during any transfer                                      the transfer is not taken, see Reset
+============================================================== ==========================================================
+
+An operand not marked first that is taken while no product is open still
+adds into the banks and steps the generators, as the next operand of the last
+product whose first operand was taken since reset. If that first operand was
+taken at edge F, the operand is operand k of that product, where k counts every
+operand taken from F on, and it adds into bank k mod 3. A bank that the product
+has not written yet starts at +0. An operand marked last among them then merges
+the banks and drains the result, which is therefore the result of one product
+made of every operand from F to that last operand. The arithmetic is given in
+the specification (Mortar-MXU specification, section Banks and merge).
 
 Reset
 -----

@@ -115,8 +115,23 @@ At the last operand the lane merges its banks into its result::
 
 Note that a bank holding a flushed -0 merges with a +0 bank to +0.
 
-Operands that arrive before any first operand after reset add into banks of
-unknown content, and the drain of such a product returns unknown data.
+An operand not marked first that is accepted while no product is open, after
+a last operand and before the next first operand, continues the banks of the
+product that started last. It is operand k of that product, where k counts
+every operand accepted since its first, so it adds into bank k mod 3 and steps
+the generator, and a bank that the product has not written yet still reads +0.
+The drain of the closed product does not change, because the merge writes only
+the results and a last operand leaves S0 only once the previous drain has been
+taken. An operand marked last that is accepted in that state merges the banks
+and drains them with the selection in force, which gives the result of one
+product made of every operand from that first operand to this one. Operands
+that arrive before any first operand after reset add into banks of unknown
+content, because the sequencer then takes bank 0 as written and neither the
+banks nor the record of the banks written is reset, and the drain of such a
+product returns unknown data. In both cases the strip's status register sets
+``st_error`` at the edge that accepts such an operand, as it does for a
+reserved beat. Releases 1.0 to 1.4 did not set ``st_error`` here. Release 1.5
+added it.
 
 An operand marked first that is accepted while a product is open (its first
 operand accepted and its last not yet) restarts the banks at +0 and starts a
@@ -615,10 +630,11 @@ its nets ``spare_C_R_high``, ``spare_C_R_low``, ``spare_C_R_clock`` and
 The cluster's clock gate takes its clock from the level's tree like any
 other sink and clocks the cluster's two flip-flops. Its functional enable is
 tied low and its test enable is ``scan_en``, so the spare flip-flops take no
-clock edge in functional mode and load the TIELO level at each edge in shift
-mode. They are stitched into the level's chains with SE on ``scan_en``, so
-full scan holds without exception and their scan links get hold repair
-before the base layers are fixed. The spare flip-flops of each chain come
+clock edge in functional mode and one at every edge in shift mode. Their SE
+is on ``scan_en`` too, so in shift mode they load their scan input and shift
+like every other flip-flop of the chain. They are stitched into the level's
+chains, so full scan holds without exception and their scan links get hold
+repair before the base layers are fixed. The spare flip-flops of each chain come
 last in it, in a sweep of their own: in functional mode they hold their
 power-up value, and there it reaches only the chain's scan output, which the
 equivalence proof leaves out. Inside a chain it would reach the next
