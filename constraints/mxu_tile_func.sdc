@@ -16,12 +16,21 @@ set_case_analysis 0 [get_ports scan_en]
 # spare clock gates
 # The timer takes a clock gate whose functional enable is tied low as closed even while its test
 # enable is high, which would leave the spare flip-flops and their scan links untimed in shift mode
-# and out of the timing views. Their enables are held high for the timer in both modes; in the
-# functional mode that only times links that never switch. The spares enter the layout after
-# global placement, so before that the list is empty.
-set spare_enables [get_pins -quiet spare_*_gate/ENA]
+# and out of the timing views. An enable is therefore held high for the timer in both modes while it
+# stays on the net of its own cluster's TIELO. In the functional mode that only times links that
+# never switch. A gate that a change in metal has put to use is timed as built. The spares enter the
+# layout after global placement, so before that the list is empty.
+set spare_enables {}
+foreach enable [get_pins -quiet spare_*_gate/ENA] {
+  set tie_low [regsub {_gate/ENA$} [get_full_name $enable] _tie_low/L]
+  set net [get_nets -quiet -of_objects $enable]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [lmap pin $drivers { get_full_name $pin }] eq [list $tie_low] } {
+    lappend spare_enables $enable
+  }
+}
 if { [llength $spare_enables] } {
-  set_case_analysis 1 $spare_enables ;# spare gates timed as open in every mode
+  set_case_analysis 1 $spare_enables ;# tied spare gates timed as open in every mode
 }
 
 # neighbour slews and loads
