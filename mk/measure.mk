@@ -63,10 +63,13 @@ measure-outline:
 # spare cells at both levels: sixteen clusters each, and the reach that the grid guarantees in the
 # specification
 SPARE_SETTINGS := SPARE_CLUSTERS=16 SPARE_TILE_REACH_UM=16.5 SPARE_STRIP_REACH_UM=25.0
+# strip spares that a change in metal uses, one name a line, or empty where none is used
+MEASURE_SPARES_USED ?=
 
 measure-spares:
 	@$(call measure_run,spares,MEASURE_LEFS="$(MEASURE_LEFS)" MEASURE_TILE_DEF=$(MEASURE_TILE_DEF) \
-		MEASURE_TOP_DEF=$(MEASURE_TOP_DEF) $(SPARE_SETTINGS) $(call openroad_measure,measure_spares))
+		MEASURE_TOP_DEF=$(MEASURE_TOP_DEF) MEASURE_SPARES_USED=$(MEASURE_SPARES_USED) $(SPARE_SETTINGS) \
+		$(call openroad_measure,measure_spares))
 
 # every measurement, each run even when one before it fails
 MEASURE_TARGETS := measure-flat-timing-SS measure-flat-timing-FF measure-skew-SS measure-skew-FF measure-cells \
@@ -127,12 +130,27 @@ measure-tests: measure-dry-inputs
 	@$(call bad_layout,off_track,build/top/place/mxu.def)
 	@$(call bad_layout,spare_cluster,build/tile/place/mxu_tile.def)
 	@$(call bad_layout,spare_input,build/tile/place/mxu_tile.def)
+	@$(call bad_layout,spare_signal,build/top/final/mxu.def)
+	@$(call bad_layout,spare_moved,build/top/final/mxu.def)
 	@tclsh tests/measure/slow_wire.tcl $(MEASURE_DRY)/mxu.spef $(MEASURE_BAD)/slow_wire.spef 'u_tile_1_0:col_in[5]' 20000
 	@$(call expect_failure,m7,measure-m7,MEASURE_TOP_DEF=$(MEASURE_BAD)/m7.def,M7 shapes on held tracks)
 	@$(call expect_failure,slvt,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/slvt.def MEASURE_TOP_DEF=build/top/place/mxu.def,SLVT share of cells in the tile)
 	@$(call expect_failure,hold,measure-cells,MEASURE_TILE_DEF=$(MEASURE_BAD)/hold.def MEASURE_TOP_DEF=build/top/place/mxu.def,hold cells. share of cell area in the tile)
 	@$(call expect_failure,spare_cluster,measure-spares,MEASURE_TILE_DEF=$(MEASURE_BAD)/spare_cluster.def MEASURE_TOP_DEF=build/top/place/mxu.def,spare clusters in the tile: 15)
 	@$(call expect_failure,spare_input,measure-spares,MEASURE_TILE_DEF=$(MEASURE_BAD)/spare_input.def MEASURE_TOP_DEF=build/top/place/mxu.def,spare inputs not held by a tie cell of their cluster in the tile: 1)
+	@printf '# spare cells that the change uses\nspare_0_7_nand_1\n' > $(MEASURE_BAD)/spares_other.txt
+	@printf '# spare cells that the change uses\n\nspare_0_7_nand_0\n' > $(MEASURE_BAD)/spares_used.txt
+	@printf 'spare_0_7_nand_0\nspare_3_2_nand_0\n' > $(MEASURE_BAD)/spares_unknown.txt
+	@$(call expect_failure,spare_unlisted,measure-spares,MEASURE_TOP_DEF=$(MEASURE_BAD)/spare_signal.def MEASURE_SPARES_USED=,spare inputs not held by a tie cell of their cluster in the strip: 1 (spare_0_7_nand_0/A))
+	@$(call expect_failure,spare_left_off,measure-spares,MEASURE_TOP_DEF=$(MEASURE_BAD)/spare_signal.def MEASURE_SPARES_USED=$(MEASURE_BAD)/spares_other.txt,spare inputs not held by a tie cell of their cluster in the strip: 1 (spare_0_7_nand_0/A))
+	@$(call expect_failure,spare_unknown,measure-spares,MEASURE_SPARES_USED=$(MEASURE_BAD)/spares_unknown.txt,spare cells that a change in metal uses in the strip: 1 .*no spare cell of the strip: spare_3_2_nand_0)
+	@$(call expect_failure,spare_moved,measure-spares,MEASURE_TOP_DEF=$(MEASURE_BAD)/spare_moved.def MEASURE_SPARES_USED=$(MEASURE_BAD)/spares_used.txt,spare cells in the strip off their cluster.s run along one row: 1 (spare_0_7_nand_0))
+	@$(MAKE) --no-print-directory measure-spares MEASURE=$(MEASURE_BAD)/spare_listed MEASURE_TOP_DEF=$(MEASURE_BAD)/spare_signal.def \
+		MEASURE_SPARES_USED=$(MEASURE_BAD)/spares_used.txt > $(MEASURE_BAD)/spare_listed.out 2>&1; status=$$?; \
+		grep -E '^(FAIL|PASS)' $(MEASURE_BAD)/spare_listed.out | sed 's/^/  /'; \
+		if [ $$status -eq 0 ] && grep -q '^PASS spare cells that a change in metal uses in the strip: 1 (spare_0_7_nand_0)' \
+		$(MEASURE_BAD)/spare_listed.out; then echo "a listed spare on a signal net passes"; \
+		else echo "MISS spare_listed: the listed spare does not pass"; exit 1; fi
 	@$(MAKE) --no-print-directory measure-neighbours MEASURE=$(MEASURE_BAD)/channel_routes \
 		MEASURE_TOP_DEF=$(MEASURE_BAD)/channel_routes.def > $(MEASURE_BAD)/channel_routes.out 2>&1; \
 		grep -E '^(FAIL|PASS)' $(MEASURE_BAD)/channel_routes.out | sed 's/^/  /'; \

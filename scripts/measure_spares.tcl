@@ -19,6 +19,7 @@ set cluster_members {
   tie_low TIELOx1_ASAP7_75t_L {}
 }
 set outputs {nand_0 Y nand_1 Y nor_0 Y nor_1 Y inv_0 Y inv_1 Y aoi22 Y oai22 Y xor2 Y buffer Y}
+set run_order {nand_0 nand_1 nor_0 nor_1 inv_0 inv_1 aoi22 tie_high tie_low oai22 xor2 buffer gate flop_0 flop_1}
 
 # Repair may rebuffer a scan link with a pair of inverters, so links are traced through those too.
 proc is_buffer { inst } {
@@ -119,9 +120,9 @@ proc physical_only { master } {
     || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] }
 }
 
-# one level: its layout, its chains, the x at which its own logic ends (or empty for the whole core)
-proc measure_level { level block chains reach_limit } {
-  global cluster_members outputs
+# one level: its layout, its chains, the reach limit, and the spares that a change in metal uses
+proc measure_level { level block chains reach_limit used_names } {
+  global cluster_members outputs run_order
   set core [$block getCoreArea]
 
   # region of the level's own logic: the core, less the blocks and the channel west of them
@@ -177,6 +178,75 @@ proc measure_level { level block chains reach_limit } {
     pass $text
   }
 
+  # spares used by a change in metal
+  # A used spare keeps its place, clock and scan link, but its inputs may leave the tie nets and its
+  # output may drive loads.
+  set masters {}
+  foreach { role master inputs } $cluster_members {
+    dict set masters $role $master
+  }
+  set used {}
+  set unknown {}
+  foreach name $used_names {
+    if { [regexp {^spare_([0-9]+_[0-9]+)_(.+)$} $name -> cluster role] && [dict exists $clusters $cluster $role]
+         && [dict exists $masters $role] && [[[dict get $clusters $cluster $role] getMaster] getName] eq [dict get $masters $role] } {
+      dict set used [dict get $clusters $cluster $role] 1
+    } else {
+      lappend unknown $name
+    }
+  }
+  set text "spare cells that a change in metal uses in the $level: [dict size $used]"
+  if { [dict size $used] } {
+    append text " ([join [lsort [lmap inst [dict keys $used] { $inst getName }]] {, }])"
+  }
+  if { [llength $unknown] } {
+    fail "$text; listed but no spare cell of the $level: [join [lrange $unknown 0 4] {, }]"
+  } else {
+    pass $text
+  }
+
+  # every cluster one run along a row, in its order, with the row's orientation and held in place
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set moved {}
+  dict for { cluster roles } $clusters {
+    set row_counts {}
+    foreach inst [dict values $roles] {
+      dict incr row_counts [lindex [$inst getLocation] 1]
+    }
+    set run_y [lindex [lsort -integer -stride 2 -index 1 -decreasing $row_counts] 0]
+    set west ""
+    foreach role $run_order {
+      if { ![dict exists $roles $role] } {
+        continue
+      }
+      set inst [dict get $roles $role]
+      lassign [$inst getLocation] x y
+      set orient ""
+      if { [dict exists $rows $y] } {
+        foreach span [dict get $rows $y] {
+          if { [lindex $span 0] <= $x && $x < [lindex $span 1] } {
+            set orient [lindex $span 2]
+          }
+        }
+      }
+      if { $y != $run_y || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ni {FIRM LOCKED}
+           || ($west ne "" && $x <= $west) } {
+        lappend moved [$inst getName]
+      }
+      set west $x
+    }
+  }
+  set text "spare cells in the $level off their cluster's run along one row: [llength $moved]"
+  if { [llength $moved] } {
+    fail "$text ([join [lrange $moved 0 4] {, }])"
+  } else {
+    pass $text
+  }
+
   # inputs on the tie cells of their cluster, and the clock gates' enables tied low
   set open {}
   set ties {}
@@ -187,6 +257,9 @@ proc measure_level { level block chains reach_limit } {
         continue
       }
       set inst [dict get $roles $role]
+      if { [dict exists $used $inst] } {
+        continue
+      }
       foreach pin $inputs {
         set driver [driver_of [[$inst findITerm $pin] getNet]]
         set tie_high [expr { [dict exists $roles tie_high] ? [dict get $roles tie_high] : "" }]
@@ -199,7 +272,7 @@ proc measure_level { level block chains reach_limit } {
       }
     }
     foreach role {tie_high tie_low} pin {H L} {
-      if { ![dict exists $roles $role] } {
+      if { ![dict exists $roles $role] || [dict exists $used [dict get $roles $role]] } {
         continue
       }
       foreach load [loads_through_buffers [[[dict get $roles $role] findITerm $pin] getNet]] {
@@ -233,7 +306,7 @@ proc measure_level { level block chains reach_limit } {
   set gating {}
   dict for { cluster roles } $clusters {
     foreach { role pin } $outputs {
-      if { [dict exists $roles $role] } {
+      if { [dict exists $roles $role] && ![dict exists $used [dict get $roles $role]] } {
         set net [[[dict get $roles $role] findITerm $pin] getNet]
         if { [llength [loads_through_buffers $net]] } {
           lappend driven [[dict get $roles $role] getName]/$pin
@@ -256,7 +329,8 @@ proc measure_level { level block chains reach_limit } {
         continue
       }
       set flop [dict get $roles $role]
-      foreach load [loads_through_buffers [[$flop findITerm QN] getNet]] {
+      set loads [expr { [dict exists $used $flop] ? {} : [loads_through_buffers [[$flop findITerm QN] getNet]] }]
+      foreach load $loads {
         if { ![string match *dbBTerm* $load] && [[$load getMTerm] getName] ne "SI" } {
           lappend driven [$flop getName]/QN
         }
@@ -395,11 +469,29 @@ proc measure_level { level block chains reach_limit } {
   }
 }
 
+# the change's list of used spares, one name a line, strip spares only
+set used_names {}
+if { [info exists ::env(MEASURE_SPARES_USED)] && $::env(MEASURE_SPARES_USED) ne "" } {
+  if { ![file readable $::env(MEASURE_SPARES_USED)] } {
+    give_up "the list of used spares $::env(MEASURE_SPARES_USED) cannot be read"
+  }
+  set in [open $::env(MEASURE_SPARES_USED)]
+  foreach line [split [read $in] \n] {
+    set line [string trim $line]
+    if { $line ne "" && ![string match #* $line] } {
+      lappend used_names $line
+    }
+  }
+  close $in
+  puts "spare cells listed as used: [llength $used_names] in $::env(MEASURE_SPARES_USED)"
+}
+
 set tile_block [load_layout $::env(MEASURE_TILE_DEF)]
-measure_level tile $tile_block {scan_in_e scan_out_e scan_in_w scan_out_w} $::env(SPARE_TILE_REACH_UM)
+measure_level tile $tile_block {scan_in_e scan_out_e scan_in_w scan_out_w} $::env(SPARE_TILE_REACH_UM) {}
 
 odb::dbChip_destroy [[ord::get_db] getChip]
 set top_block [load_layout $::env(MEASURE_TOP_DEF)]
-measure_level strip $top_block {scan_in[4] scan_out[4] scan_in[5] scan_out[5]} $::env(SPARE_STRIP_REACH_UM)
+measure_level strip $top_block {scan_in[4] scan_out[4] scan_in[5] scan_out[5]} $::env(SPARE_STRIP_REACH_UM) \
+  [lsort -unique $used_names]
 
 finish "spare cells"

@@ -72,6 +72,20 @@ switch $::env(BAD_KIND) {
     # one input of a spare gate taken off its tie cell
     [[$block findInst spare_2_1_nand_0] findITerm A] disconnect
   }
+  spare_signal {
+    # one input of a strip spare gate moved onto the net of st_error's port
+    set input [[$block findInst spare_0_7_nand_0] findITerm A]
+    $input disconnect
+    $input connect [[$block findBTerm st_error] getNet]
+  }
+  spare_moved {
+    # one strip spare gate moved a row north of its cluster
+    set inst [$block findInst spare_0_7_nand_0]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr { $y + [[[lindex [$block getRows] 0] getSite] getHeight] }]
+    $inst setPlacementStatus FIRM
+  }
   channel_routes - detour - long_turn - off_track {
     # straight wires between the facing pins of every two-pin net between tiles, and from each pin of
     # tile column 0 west to the strip
