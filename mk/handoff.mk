@@ -12,6 +12,7 @@ VIEWS_TOP_NETLIST ?= build/signoff/mxu/layout/final.v
 VIEWS_TILE_NETLIST ?= build/signoff/mxu_tile/layout/final.v
 VIEWS_TOP_SPEF ?= build/signoff/mxu/parasitics/CORNER.spef
 VIEWS_TILE_SPEF ?= build/signoff/mxu_tile/parasitics/CORNER.spef
+VIEWS_TOP_REPORT ?= build/signoff/mxu/report.json
 
 # The routed database is written by the flow's layout tool and only that tool reads it.
 
@@ -46,7 +47,7 @@ block_view = VIEW_LEFS="$(KIT_LEFS) $(VIEWS_TILE_DIR)/mxu_tile.lef" \
 	|| { tail -20 $(BLOCK_VIEWS)/$(call lower_corner,$(1)).log; exit 1; }
 
 $(BLOCK_VIEW_FILES) &: $(VIEWS_TOP_DB) $(addprefix $(VIEWS_TILE_DIR)/,mxu_tile.lef mxu_tile_ss.lib mxu_tile_tt.lib mxu_tile_ff.lib) \
-	flow/block_views.tcl tools/view_timing.tcl constraints/mxu_func.sdc build/signoff/mxu/report.json
+	flow/block_views.tcl tools/view_timing.tcl constraints/mxu_func.sdc $(VIEWS_TOP_REPORT)
 	@mkdir -p $(BLOCK_VIEWS)
 	@$(call block_view,SS,VIEW_LEF=$(BLOCK_VIEWS)/mxu.lef)
 	@$(call block_view,TT,)
@@ -127,9 +128,11 @@ view-match-tests: $(VIEWS_KIT_LIB)/done
 RELEASE ?= 1.4
 HANDOFF_SIGNOFF ?= build/signoff/mxu/report.json build/signoff/mxu_tile/report.json
 HANDOFF_TOP_TARGET ?= top-final
+HANDOFF_TILE_RELEASE ?= $(RELEASE)
 
 handoff-manifest:
-	@MANIFEST_RELEASE=$(RELEASE) MANIFEST_SIGNOFF="$(HANDOFF_SIGNOFF)" MANIFEST_TOP_TARGET=$(HANDOFF_TOP_TARGET) \
+	@MANIFEST_RELEASE=$(RELEASE) MANIFEST_TILE_RELEASE=$(HANDOFF_TILE_RELEASE) MANIFEST_SIGNOFF="$(HANDOFF_SIGNOFF)" \
+		MANIFEST_TOP_TARGET=$(HANDOFF_TOP_TARGET) \
 		MANIFEST_LEF_CHECK=$(VIEWS_CHECK)/check_block_lef.log MANIFEST_VIEW_MATCH=$(VIEW_MATCH)/view_match.txt \
 		MANIFEST_HANDOFF_SDC=$(HANDOFF_SDC)/check/compare.txt MANIFEST_L2_TRIAL=$(L2_TRIAL)/l2_trial.log \
 		MANIFEST_BLOCK_VIEW_MATCH=$(BLOCK_VIEW_MATCH)/block_view_match.txt \

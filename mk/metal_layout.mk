@@ -41,14 +41,15 @@ $(METAL_FINAL) &: $(METAL_START) $(METAL_SCRIPTS) build/tile/views/mxu_tile.lef 
 # setup at SS and hold at FF in func mode, before and after the change
 # Both are read with the flow's extraction, and with sign-off's parasitics once the change's
 # sign-off has run. The through lines give the worst path through each input of the change's gates.
+# The kit's libraries are read as the flat sessions read them, with unconditional clock-gate arcs.
 METAL_TIMING := build/metal/timing
 METAL_SIGNOFF ?= build/signoff/mxu_metal
-metal_timing = METAL_LIBS="$(call corner_libs,$(1)) build/tile/views/mxu_tile_$(2).lib" METAL_NETLIST=$(3) METAL_SPEF=$(4) \
+metal_timing = METAL_LIBS="$(subst $(KIT_LIB),$(VIEWS_KIT_LIB),$(call corner_libs,$(1))) build/tile/views/mxu_tile_$(2).lib" METAL_NETLIST=$(3) METAL_SPEF=$(4) \
 	METAL_SDC=constraints/mxu_func.sdc METAL_CORNER=$(1) METAL_SIDE=$(5) METAL_REPORT=$(METAL_TIMING)/$(6)_$(1).rpt \
 	METAL_USED=$(7) sta -no_splash -threads $(NUM_CORES) -exit flow/metal/timing.tcl > $(METAL_TIMING)/$(6)_$(1).log 2>&1 \
 	|| { tail -20 $(METAL_TIMING)/$(6)_$(1).log; exit 1; }
 
-metal-timing: $(METAL_FINAL) flow/metal/timing.tcl
+metal-timing: $(METAL_FINAL) flow/metal/timing.tcl $(VIEWS_KIT_LIB)/done
 	@rm -rf $(METAL_TIMING) && mkdir -p $(METAL_TIMING)
 	@$(call metal_timing,SS,ss,build/top/final/mxu.v,build/signoff/mxu/parasitics/SS.spef,max,before,)
 	@$(call metal_timing,FF,ff,build/top/final/mxu.v,build/signoff/mxu/parasitics/FF.spef,min,before,)

@@ -100,7 +100,12 @@ foreach file [lsort [glob -nocomplain -tails -directory $folder *]] {
 }
 
 set out [open $folder/MANIFEST.txt w]
-puts $out "hand-off of mxu and mxu_tile, release $::env(MANIFEST_RELEASE)"
+set release $::env(MANIFEST_RELEASE)
+if { [info exists ::env(MANIFEST_TILE_RELEASE)] && $::env(MANIFEST_TILE_RELEASE) ni [list "" $release] } {
+  puts $out "hand-off of mxu, release $release, with mxu_tile as released in $::env(MANIFEST_TILE_RELEASE)"
+} else {
+  puts $out "hand-off of mxu and mxu_tile, release $release"
+}
 puts $out "commit $commit, [expr { $changed ? "with $changed files changed or new against it" : "clean tree" }]"
 puts $out ""
 puts $out [format "%-22s %10s  %-22s %s" file bytes "make target" "checked by"]
