@@ -13,6 +13,20 @@ mxu,setup_slack_ns,0.072835
 mxu,synth_cells,7959
 mxu,timed_endpoints,26860
 mxu,wire_length_um,167949
+mxu_metal,bench_column_latency_cycles,25
+mxu_metal,bench_products_per_cycle,60.87
+mxu_metal,cell_area_um2,2389.73
+mxu_metal,core_area_um2,89353.3
+mxu_metal,die_area_um2,89353.3
+mxu_metal,excepted_endpoints,0
+mxu_metal,exceptions,4
+mxu_metal,hold_slack_ns,0.007637
+mxu_metal,period_ns,1
+mxu_metal,power_mw,108.902
+mxu_metal,setup_slack_ns,0.070686
+mxu_metal,synth_cells,7964
+mxu_metal,timed_endpoints,26860
+mxu_metal,wire_length_um,168090
 mxu_tile,bench_column_latency_cycles,25
 mxu_tile,bench_products_per_cycle,60.87
 mxu_tile,cell_area_um2,2508.88
