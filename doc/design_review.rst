@@ -351,8 +351,10 @@ for the review.
        [frozen].
      - the later metal-only change's sign-off, with [frozen] on base layers
        and layers
-     - open: no change in metal has been made yet; the method is written
-       down and not yet run
+     - passes: release 1.5's change in metal routed its 14 nets on M2 to M4
+       with 17,294 nets held, and its sign-off found 0 cells added, removed,
+       resized or moved and 0 changes in the base layers and on V4 to M9
+       (runs, metal_change.rst)
    * - W5
      - The plan's figures were wrong: a cluster takes 6.7 um of row and
        1.8 um2 (not 2.5), sixteen take 29 um2, 1.2% of the tile's cell area
@@ -365,3 +367,38 @@ for the review.
        (specification, Spare cells).
      - ``make measure-spares`` on both routed levels
      - passes: worst reach 15.69 um in the tile and 24.03 um in the strip; the spares take 1.33% of the tile's cell area and 1.40% of the strip's (release 1.4)
+
+Release 1.5 change in metal
+---------------------------
+
+Release 1.5 changes the block's function in metal alone on release 1.4. The
+row below records the case that the change answers and the test that covers
+it. It comes from the interface manual's own list of requests that meet, not
+from a further review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - M1
+     - An operand not marked first (000, 010) taken while no product is
+       open, after reset or after a last operand, adds into banks that belong
+       to no open product, and a 010 then drains them, while ``st_error``
+       stays low, so the core is not told.
+     - medium
+     - From release 1.5 such a beat also sets ``st_error``, with the timing of
+       the other causes. The term is built from one strip spare cluster in
+       metal alone (interface manual, Status; runs, metal_change.rst).
+     - the bench cases of ``make metal-bench`` (after reset, at the edge after
+       a last operand, during the merge, during a held drain, after the drain,
+       a 010 with no product open), which fail on the frozen RTL
+       (``make metal-bench-frozen``); the four hand-written mutants of the term
+       (``make metal-mutants``); the change's sign-off
+       (``signoff/mxu_metal.toml``)
+     - passes

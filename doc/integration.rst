@@ -10,31 +10,41 @@ hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
 The current release is 1.4 (commit b8514bc), and its hand-off is built
-from its own commit by ``make signoff`` there, into ``build/handoff``. It is
-release 1.3 (commit 502578f, which still builds its own hand-off) with spare
-cells in the base layers of both levels, for later changes in metal alone.
-These notes give release 1.4's figures from its release run. What changes
-for the core against release 1.3:
+from its own commit by ``make signoff`` there, into ``build/handoff``. These
+notes give release 1.4's figures from its release run unless a figure names
+release 1.5.
 
-* The hand-off netlists carry the spare cells: 240 instances in every tile
-  and 240 in the strip, named ``spare_C_R_role`` (see Spare cells and changes
-  in metal). Their inputs are tied inside their clusters and their outputs
-  drive nothing but the spare flip-flops' scan links.
-* Every scan chain is longer by the spare flip-flops, which close it: 10,088
-  flip-flops on each tile row's chain and 2,192 and 2,191 on the strip's (see
-  Scan).
-* The LEF, the pins and their order, the outline, the reserved M7 tracks,
-  the clock and the port budgets are as before, and so are the Liberty
-  views' pins. The views and the hand-off constraints are new for the new
-  layouts. Every mode's constraints hold the spare clock gates' enables at
-  1 for the timer (see Block views).
-* Power at TT on the workload run is 108.90 mW for the block (goal
-  110.0 mW), 6.412 mW a tile and 6.31 mW in the strip (107.65, 6.337 and
-  6.25 mW in release 1.3). The spare cells themselves take 0.006 mW a level;
-  most of the rest is the tile's clock tree, which reaches sixteen more
-  sinks.
-* The insertion delay is 403.3 ps at SS and 248.1 ps at FF on the mean
-  (429.3 ps and 263.1 ps in release 1.3), from the new layouts of both levels.
+Release 1.5 is made and signed off but not yet released: it is release 1.4
+with one change in metal alone, in which an operand not marked first
+(``op_type`` 000 or 010) that is taken while no product is open sets
+``st_error``, with the timing of the other causes (interface manual, Status).
+``make signoff`` rebuilds release 1.4's levels byte for byte from the same
+commit, writes release 1.4's hand-off into ``build/handoff``, then makes the
+change and writes release 1.5's hand-off into ``build/metal/handoff``. Its
+first clean run gave SIGNOFF PASS at both levels and on the changed top,
+and every project check passed but the comparison of the changed top's
+abstract with release 1.4's, which differed in the order of the supply pins
+alone; that is fixed, and the clean run is to be repeated (run record Release
+1.5). What changes for the core against release 1.4:
+
+* ``st_error`` has one more cause. Nothing else changes at any port or in any
+  register.
+* Only the masks of M1 to M4 and V1 to V3 of the top change. The base layers,
+  V4 and every layer above, the reserved M7 tracks, the supply grid, the
+  pins, their order, the outline and the clock tree are release 1.4's, and so
+  is the whole tile (layout, LEF, views and netlist).
+* The top's netlist connects six spare cells of the strip's cluster
+  ``spare_0_9`` (two NOR2, a NAND2, two inverters and the AOI22) in front of
+  the status register, with six new nets named ``metal_st_error_*``. No cell
+  is added, removed, moved or resized.
+* The block's abstract (``mxu.lef``) is release 1.4's, byte for byte. Its
+  Liberty views keep every pin, its direction and the pins' order; their
+  timing tables are written again from the changed top and its sign-off
+  parasitics and are compared with flat timing at every port
+  (``make block-view-match``).
+* Power at TT on the workload run is 108.90 mW for the block (108.902
+  against release 1.4's 108.901 mW; goal 110.0 mW). The top's setup at SS is
+  +70.7 ps at sign-off (release 1.4: +72.8 ps) and its hold at FF +7.6 ps.
 
 Block
 -----
@@ -634,8 +644,17 @@ wiring is then spliced into the released DEF, and the GDS is streamed from
 the patched DEF in the flow's folder, where the layer file finds its LEFs.
 The change's sign-off compares the result with the released layout under
 [frozen], with ``base_layers`` kept and M5 and above listed as layers that
-may not change. No change in metal has been made yet, so this method is
-written down and not yet run.
+may not change.
+
+Release 1.5 is the first change made by this method (``flow/metal``, run
+record Release 1.5). It routed its 14 nets on M2 to M4 with the other 17,294
+nets held, and its sign-off found no cell added, removed, resized or moved and
+no change in the base layers or on V4 to M9. It used six cells of the strip's
+cluster ``spare_0_9``. Left for later changes are that cluster's second NAND2,
+its OAI22, XOR2, BUFx4, clock gate and two flip-flops, the other fifteen
+strip clusters whole, and all sixteen clusters of every tile. A spare
+clock gate's enable is held high for the timer only while it stays on its
+cluster's TIELO net, so a gate that a change uses is timed as built.
 
 Block views
 -----------
@@ -755,8 +774,9 @@ build.
      - The hand-off files name their reference flip-flop, one file a mode
        and corner, and source nothing. Every endpoint's slack matches
        sign-off's within 0.01 ps in release 1.4's run. Every mode's
-       constraints hold the spare clock gates' enables at 1 for the timer,
-       which warns that the value differs from the tie cell's.
+       constraints hold a spare clock gate's enable at 1 for the timer while
+       it is on its cluster's TIELO net, and the timer warns that the value
+       differs from the tie cell's.
        Shift mode in plain OpenSTA needs the kit's clock-gate arcs without
        their condition.
    * - parasitics

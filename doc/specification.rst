@@ -11,7 +11,9 @@ rows, the column maxima and the column sums, as the mode register selects.
 
 The block is hardened on ASAP7 at 1.0 GHz (1.000 ns) at the SS corner (0.63 V,
 100 C). Release 1.2 is the same block closed at 900 MHz (1.111 ns), and
-release 1.3 replaces it without change at the ports or in the outline. It is a 4x4 array of one hardened tile, ``mxu_tile``, and a control
+release 1.3 replaces it without change at the ports or in the outline.
+Release 1.5 adds one cause of ``st_error`` in metal alone. It is a 4x4 array
+of one hardened tile, ``mxu_tile``, and a control
 strip, ``mxu_strip``, which is placed as standard cells of the top level,
 ``mxu``, along the west edge and carries every port.
 
@@ -643,9 +645,11 @@ undecided.
 
 The timer takes a clock gate whose functional enable is tied low as closed
 even while its test enable is high. Every mode's constraints therefore hold
-the spare gates' enables high for the timer, so that the spare flip-flops
-and their scan links are timed in shift mode and appear in the timing views.
-In functional mode that only adds links that never switch. The clock figures
+a spare gate's enable high for the timer while that enable is on its own
+cluster's TIELO net, so that the spare flip-flops and their scan links are
+timed in shift mode and appear in the timing views. In functional mode that
+only adds links that never switch. A gate that a change in metal puts to use
+leaves the TIELO net and is timed as built. The clock figures
 of the functional mode (insertion delay, skew) leave the spare flip-flops
 out, because they take no clock edge there.
 
@@ -772,4 +776,11 @@ loop was tried and gave no setup at sign-off once synthesis mapped in LVT
 (run record Speed grade at 1.0 GHz). Release 1.2's database is rebuilt from
 its own commit, 4abc060. Release 1.4 keeps the same RTL and adds the spare
 cells of section Spare cells in the layout alone; release 1.3's database is
-rebuilt from its own commit, 502578f.
+rebuilt from its own commit, 502578f. Release 1.5 is a change in metal alone
+on release 1.4's routed top, in which an operand not marked first that is
+accepted while no product is open sets ``st_error`` (section Banks and merge).
+Its RTL, model and testbench changes are patches that the build applies to a
+copy, so rtl/, model/ and tb/ stay release 1.4's and release 1.4's levels are
+rebuilt from the same commit before the change is made on them. The change
+takes six cells of one strip spare cluster and moves M1 to M4 and V1 to V3
+only (run record Release 1.5).

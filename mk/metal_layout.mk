@@ -68,6 +68,6 @@ metal-timing: $(METAL_FINAL) flow/metal/timing.tcl $(VIEWS_KIT_LIB)/done
 metal-picture: $(METAL_FINAL)
 	@mkdir -p build/pictures
 	PICTURE_LEFS="$(KIT_LEFS) build/tile/views/mxu_tile.lef" PICTURE_DEF=build/metal/final/mxu.def \
-		PICTURE_NETS=$(METAL_LAYOUT)/changed_nets.txt PICTURE_AREA="0 152 24 176" PICTURE_WIDTH=700 \
+		PICTURE_NETS=$(METAL_LAYOUT)/changed_nets.txt PICTURE_AREA="0 152 24 176" PICTURE_WIDTH=450 \
 		PICTURE_PNG=$(abspath build/pictures/mxu_metal_change.png) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash scripts/metal_picture.tcl > build/pictures/mxu_metal_change.png.log 2>&1

@@ -384,3 +384,25 @@ markers that stock blocks also show.
      - 0
      - 2,508.9 (tile), 2,389.7 (top)
      - release.rst
+   * - release 1.5 change in metal, development build: 14 nets on M2 to M4 with every other net held, sign-off of the changed top
+     - f52b9d3
+     - top (changed)
+     - GDS
+     - +70.7
+     - 0
+     - +7.6
+     - not run (no global route)
+     - 0
+     - 2,389.7
+     - metal_change.rst
+   * - release 1.5 first run: make signoff from a clean clone, sign-off recording, metal-lef-match failed (supply pin order of the abstract)
+     - 3bf1b57
+     - tile, top, changed top
+     - GDS, hand-off
+     - +17.7 (tile), +72.8 (top), +70.7 (changed top)
+     - 0
+     - +8.4, +7.6, +7.6
+     - 0, 6, 6
+     - 0
+     - 2,508.9 (tile), 2,389.7 (top), 2,389.7 (changed top)
+     - release.rst, metal_change.rst

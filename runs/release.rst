@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.5, first run
+----------------------
+
+Release 1.5 is release 1.4 with the change in metal of runs/metal_change.rst.
+A clean clone of 3bf1b57, with an empty build folder and the locked limits
+beside it, ran ``make signoff`` once at 8 threads with
+``SIGNOFF_FLAGS=--record``. It rebuilt release 1.4's levels (both DEFs byte
+for byte those of release 1.4's run), signed them off, ran every project
+check on them, then made the change and checked it. Every step of
+``metal-checks`` passed but ``metal-lef-match``::
+
+    commit 3bf1b57c445b9298ce22a19c4dd2f182089a2a3e, 8 threads, started 2026-12-25 23:22 UTC
+    PASS  tile-layout  71 s
+    PASS  top-layout  185 s
+    PASS  signoff-mxu_tile  397 s
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  signoff-mxu  1425 s
+    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  block-views  5 s
+    PASS  spare-power  103 s
+    PASS  measure  810 s
+    PASS  scan-shift  4 s
+    PASS  reset-x-final  0 s
+    PASS  m7-filled  1143 s
+    PASS  check-block-lef  2 s
+    PASS  view-match  638 s
+    PASS  block-view-match  602 s
+    PASS  handoff-sdc-check  86 s
+    PASS  l2-trial  1 s
+    PASS  handoff  0 s
+    PASS  metal-sources  0 s
+    PASS  metal-synth  3 s
+    PASS  metal-layout  11 s
+    PASS  metal-equivalence  4 s
+    PASS  metal-equivalence-frozen  3 s
+    PASS  metal-signoff  1458 s
+    SIGNOFF PASS mxu_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  metal-timing  93 s
+    FAIL  metal-checks  4251 s
+          FAIL  metal-lef-match        1 s
+          FAIL the block abstract differs from that of release 1.4: 288 lines differ between build/top/views/mxu.lef and build/metal/checks/block_views/mxu.lef
+    PASS  metal-handoff  0 s
+    ended 2026-12-26 02:30 UTC
+    failed: metal-checks
+
+``signoff run --release`` ran on the tile and the top as soon as the top's
+sign-off step had recorded, and on the changed top as soon as its own had,
+beside ``make signoff``'s checks::
+
+    signoff run signoff/mxu_tile.toml --release    (413 s)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release         (1,437 s)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/mxu_metal.toml --release   (1,441 s)
+    SIGNOFF PASS mxu_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each record check passed, 16 of 16, against the runs/signoff.csv that the
+run had just written. It added the changed top's 14 rows and left every row
+of the tile and the top as release 1.4 recorded them; the file is committed
+with those rows.
+
+The run failed one project check: the changed top's abstract differed from
+release 1.4's in the order of its VDD and VSS PIN statements alone, because
+the change's database had been read from the DEF. d039e50 reads it with the
+supply pins last; in the development build the abstract then equals release
+1.4's, and the checks that read the database (the block views, the LEF rules,
+the L2 trial, block view match and the equivalence of the changed netlist)
+pass again with release 1.4's figures. Sign-off reads the DEF, so its results
+above do not depend on that fix. Release 1.5 is therefore not released: its
+clean run is to be repeated from the fixed commit.
+
 Release 1.4
 -----------
 

@@ -27,6 +27,19 @@ workload run (goal 110.0 mW) and a tile 6.412 mW (goal 6.5 mW); the spare
 cells themselves take 5.7 uW a level, and the tile's clock tree, which reaches
 their sixteen clock gates, 0.047 mW more.
 
+Release 1.5 is made and signed off but not yet released. It is release 1.4
+with one change in metal alone: an operand not marked first (`op_type` 000
+or 010) that is taken while no product is open also sets `st_error`
+(doc/interface.rst, Status). The change takes six cells of one strip spare
+cluster and changes M1 to M4 and V1 to V3 of the top alone; the tile is
+release 1.4's (runs/metal_change.rst). Its first clean run, of 3bf1b57, gave
+SIGNOFF PASS on the tile, on release 1.4's top rebuilt byte for byte and on
+the changed top, whose [frozen] check found no cell added, removed, resized
+or moved and no change in the base layers or on V4 to M9. Every project check
+of the changed top passed but one: its abstract differed from release 1.4's
+in the order of the VDD and VSS pins alone. d039e50 fixes that, and the
+clean run is still to be repeated from it (runs/release.rst).
+
 Release 1.3 (commit 502578f), the same block without spare cells, is rebuilt
 from its own commit by `make signoff` there, as are release 1.2 (4abc060,
 900 MHz), release 1.1 (cbbe4d0) and release 1.0.1 (5d59b97).
@@ -92,6 +105,31 @@ and 12,279). The plan estimated 28,000 a tile and 17,000 in the strip at four
 lanes a tile; four is the largest legal value, so the planned size is
 corrected to these counts, and the limits hold the cell counts to twice the
 synthesized ones.
+
+## Release 1.5, made in metal
+
+The change is `flow/metal/change.tcl` on release 1.4's routed top as make
+rebuilds it: it finds the status register and the new term's nets by query,
+takes the strip spare cluster nearest them (`spare_0_9`), moves six spares'
+inputs off their ties, routes the 14 changed nets on M2 to M4 with every
+other net held as special wiring, and splices them into release 1.4's DEF
+(`make metal-layout`). The RTL, model and bench changes are patches in
+`eco/` that make applies to a copy, so rtl/, model/ and tb/ stay release
+1.4's. The figures are from the first clean run (3bf1b57, runs/release.rst)
+and its sign-off of the changed top (`signoff/mxu_metal.toml`).
+
+| check | result | source |
+| --- | --- | --- |
+| sign-off of the changed top, same locked limits | SIGNOFF PASS, 30 checks with the record; `--release` PASS, 31 checks, record 16 of 16 (on 3bf1b57) | sign-off |
+| frozen base layers, ports, pins, pin order, outline, clock tree; V4 and M5 to M9 | 0 cells added, 0 removed, 0 resized, 0 moved, 14 nets rerouted; 0 changes in each of the 16 items | sign-off's frozen check |
+| setup at SS, hold at FF | +70.7 ps and +7.6 ps (release 1.4's top +72.8 and +7.6) | sign-off |
+| `st_error` paths | setup +99.8 ps at SS, hold +40.8 ps at FF (release 1.4: +187.0 and +20.1) | `make metal-timing` |
+| power, block (TT, workload) | 108.90 mW (release 1.4 108.90), goal 110.0 mW | sign-off |
+| changed netlist against the RTL | equal to the patched RTL (sign-off's rtl and equiv checks, and the equivalence tool); against the frozen RTL only `u_strip.st_error` differs | sign-off, `make metal-equivalence`, `make metal-equivalence-frozen` |
+| bench cases (after reset, at the edge after a last, during the merge, during a held drain, after the drain, a 010 with no product open) | pass on the patched RTL, each fails on the frozen RTL at `st_error`; four hand-written mutants of the term caught | `make metal-bench`, `metal-bench-frozen`, `metal-mutants` (in CI) |
+| coverage, mutants (sign-off's draw on the patched RTL) | 100% lines and branches; 29 of 30 and 19 of 20, the survivors of release 1.4 | sign-off |
+| spare cells | 6 of `spare_0_9` used and listed; every other spare of both levels holds release 1.4's rules | `make measure-spares` |
+| every other project check on the changed top | power, block views, LEF rules, measure (flat timing, skew, cells, M7 tracks, neighbour nets, outline, spares), scan shift, four-state reset, filled-M7 timing, view match, block view match, hand-off constraints, L2 trial and spare power pass with release 1.4's figures; the abstract's comparison with release 1.4's failed on the order of the supply pins alone, fixed in d039e50 and passing in the development build | `make metal-checks` |
 
 ## Release 1.1
 
@@ -160,7 +198,17 @@ scan chains, the project's measurement of them on both routed levels and its
 bad inputs, their cost in power, review rows W1 to W5, the tile utilization
 tolerance stated with the area's spread, the block views' op_data reading
 traced to the layout tool's joint timing of gate inputs on one net and fixed
-there, and its release run (runs/spare_cells.rst, runs/release.rst).
+there, and its release run (runs/spare_cells.rst, runs/release.rst); release
+1.5's change in metal: `st_error` for an operand taken while no product is
+open, in the interface manual and specification, as patches in `eco/` with
+six bench cases that fail on the frozen RTL and four caught mutants of the
+term, a script on release 1.4's routed top that builds the term from one strip
+spare cluster and routes it on M2 to M4 with every other net held, its own
+sign-off with a [frozen] table (SIGNOFF PASS, no cell added, removed, resized
+or moved, V4 to M9 unchanged), spare clock-gate constraints that follow the
+layout, `measure-spares` with the change's list of used spares, every project
+check on the changed top, and review rows W4 (closed) and M1
+(runs/metal_change.rst).
 
 Open and known limits:
 - The accumulate loop and the multiplier were not restructured. Seven forms
@@ -176,14 +224,23 @@ Open and known limits:
   then changes the layout it was measured on, and `make m7-filled` checks
   the result. Paths into the tiles get no margin (at most 1.9 ps lost,
   against more than 80 ps of slack).
-- No change in metal has yet been made with the spare cells. The method for
-  one (integration notes, Spare cells and changes in metal; review case W4)
-  is written down and not run, and no sign-off configuration with a
-  [frozen] table on the base layers and on M5 and above exists yet.
+- Release 1.5 is not yet released. Its first clean run (3bf1b57) passed
+  every step but `metal-lef-match`, whose only difference was the order of
+  the VDD and VSS pins in the changed top's abstract; d039e50 reads the
+  change's database with the supply pins last, after which the abstract
+  equals release 1.4's in the development build. `make signoff` and
+  `signoff run --release` on the tile, the top and the changed top are still
+  to be run from a clean checkout of the fixed commit. runs/signoff.csv holds
+  the changed top's figures as the first clean run recorded them.
+- The change's 14 nets route on M2 to M4 within 24 um of the west edge; the
+  `st_error` register's setup fell from +187.0 to +99.8 ps at SS, mostly the
+  wire to the cluster and back. Sign-off's DRC of the top checks the change in
+  one window of its sample (x 0 to 18.9 um, y 150.7 to 170.2 um), which holds
+  every changed net and the cluster.
 - The timer takes a clock gate whose functional enable is tied low as closed
   even while its test enable is high. Every mode's constraints therefore
-  hold the spare gates' enables at 1 for the timer (with a warning that the
-  value differs from the tie's), and the project's flat sessions read the
+  hold a spare gate's enable at 1 for the timer while it is on its cluster's
+  TIELO net (with a warning that the value differs from the tie's), and the project's flat sessions read the
   kit's libraries with unconditional clock-gate arcs, as sign-off does. In
   functional mode this times the spare flip-flops' scan links, which never
   switch there.
