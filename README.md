@@ -344,7 +344,10 @@ The test command is
 It runs the reference model cases, the unit benches, the four-state reset
 check, `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench,coverage` on the tile, the hand-written mutants of
-the `st_error` restart term, the tile's flow through placement with its
+the `st_error` restart term, release 1.5's patched sources with
+`--only lock,design,bench,coverage` on `signoff/mxu_metal.toml`, its bench
+cases on the patched RTL and on the frozen one and the hand-written mutants of
+its new term, the tile's flow through placement with its
 equivalence check and floorplan rules, and `signoff run --early` on the
 placed tile and the synthesized top. It ends with a line
 `N passed, N failed`.
@@ -355,7 +358,12 @@ the block's views from sign-off's parasitics, the project's own checks on
 the final layouts (`measure`, `scan-shift`,
 `reset-x-final`, `m7-filled`, `check-block-lef`, `view-match`,
 `block-view-match`, `handoff-sdc-check`, `l2-trial`), `make spare-power`
-(what the spare cells cost) and `make handoff`. `make measure` includes
+(what the spare cells cost) and `make handoff`; then release 1.5's change
+in metal: `metal-sources`, `metal-synth`, `metal-layout` (the change on the
+rebuilt release 1.4 top), `metal-equivalence`, `metal-equivalence-frozen`,
+`metal-signoff` (`signoff/mxu_metal.toml`), `metal-timing`, `metal-checks`
+(every project check on the changed top, into `build/metal/checks`) and
+`metal-handoff` (into `build/metal/handoff`). `make measure` includes
 `measure-spares`, the check of the spare cells on both routed levels.
 Each step's wall time and verdict lines go to
 `build/signoff-steps/summary.txt`, and the call fails if any step fails.
@@ -368,7 +376,8 @@ of each file and the release. Other targets: `synth-tile`, `tile-final`,
 `bench-crosscheck`, `variant-2`, `reset-x`, `scan-shift`, `measure`,
 `measure-tests`, `m7-filled-tests`, `check-block-lef-tests`,
 `view-match-tests`, `block-view-match-tests`, `handoff-sdc-tests`,
-`l2-trial-tests`, `st-error-mutants`, `tile-activity`,
+`l2-trial-tests`, `st-error-mutants`, `metal-bench`, `metal-bench-frozen`,
+`metal-mutants`, `metal-checks-tests`, `metal-picture`, `tile-activity`,
 `tile-power-estimate` (the flow's power estimate of a tile stage on the
 workload's activity), `power-breakdown` (sign-off's power by class and unit),
 `pictures`, `pictures-routed`.
