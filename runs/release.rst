@@ -62,6 +62,14 @@ run had just written. It added the changed top's 14 rows and left every row
 of the tile and the top as release 1.4 recorded them; the file is committed
 with those rows.
 
+Once ``make signoff`` had ended, every bad-input run of the project's checks
+caught its input on this run's layouts (``measure-tests`` with the new
+spare-list cases, ``check-block-lef-tests``, ``l2-trial-tests``,
+``view-match-tests``, ``block-view-match-tests``, ``handoff-sdc-tests``,
+``m7-filled-tests``, ``metal-checks-tests``), and sign-off's rtl check of the
+changed top against the frozen RTL (``-D design=design.json``) failed as it
+must: "1 of 4351 registers' next states differ from the RTL: u_strip.st_error".
+
 The run failed one project check: the changed top's abstract differed from
 release 1.4's in the order of its VDD and VSS PIN statements alone, because
 the change's database had been read from the DEF. d039e50 reads it with the
