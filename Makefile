@@ -42,12 +42,8 @@ include tools/flow.mk
 -include mk/handoff_sdc.mk
 -include mk/l2_trial.mk
 -include mk/mutants.mk
--include mk/metal_sources.mk
--include mk/metal_layout.mk
--include tools/metal.mk
 -include mk/power.mk
 -include tools/scan.mk
--include mk/metal_checks.mk
 
 # layout pictures for the run records
 picture = PICTURE_LEFS="$(KIT_LEFS) $(4)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=$(3) \

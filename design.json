@@ -50,7 +50,7 @@
       "+test=special +seed=1",
       "+test=packets +seed=1",
       "+test=packets +seed=2",
-      "+test=first_while_open"
+      "+test=error_causes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,7 +125,7 @@ view-match-tests: $(VIEWS_KIT_LIB)/done
 		then echo "caught the fast view at the slow corner"; else echo "MISS: the fast view passes at the slow corner"; exit 1; fi
 
 # list of the hand-off with the build and the check of each file
-RELEASE ?= 1.4
+RELEASE ?= 1.6
 HANDOFF_SIGNOFF ?= build/signoff/mxu/report.json build/signoff/mxu_tile/report.json
 HANDOFF_TOP_TARGET ?= top-final
 HANDOFF_TILE_RELEASE ?= $(RELEASE)

@@ -9,11 +9,13 @@ module mxu_op_port
   input  logic         op_valid,
   input  logic [2:0]   op_type,
   input  logic [255:0] op_data,
+  input  logic [2:0]   mode_sel,
   output logic         op_ready,
   output logic         accept,
   input  logic         leave,
   output logic         head_valid,
   output logic [2:0]   head_type,
+  output logic [2:0]   head_sel,
   output logic [255:0] head_data
 );
 
@@ -21,11 +23,15 @@ module mxu_op_port
   logic store;
 
   assign accept = op_valid & op_ready & mx_rst_n;
-  assign store = accept & ~(op_type[2] & op_type[1]);
+
+  // only operands and seeds are held; mode packets and reserved beats are consumed when taken
+  assign store = accept & (~op_type[2] | (op_type == OP_SEED));
 
   // two entries, entry 0 is the head
+  // Each entry keeps the drain selection in force when it was taken, which a last operand uses.
   logic         second_valid;
   logic [2:0]   second_type;
+  logic [2:0]   second_sel;
   logic [255:0] second_data;
   logic         head_load;
   logic         head_from_second;
@@ -68,11 +74,13 @@ module mxu_op_port
 
   always_ff @(posedge head_clk) begin
     head_type <= head_from_second ? second_type : op_type;
+    head_sel <= head_from_second ? second_sel : mode_sel;
     head_data <= head_from_second ? second_data : op_data;
   end
 
   always_ff @(posedge second_clk) begin
     second_type <= op_type;
+    second_sel <= mode_sel;
     second_data <= op_data;
   end
 

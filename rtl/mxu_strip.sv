@@ -61,7 +61,9 @@ module mxu_strip
   logic         leave;
   logic         head_valid;
   logic [2:0]   head_type;
+  logic [2:0]   head_sel;
   logic [255:0] head_data;
+  logic [2:0]   port_mode_q;
 
   mxu_op_port u_op_port (
     .mx_clk      (mx_clk),
@@ -72,24 +74,44 @@ module mxu_strip
     .op_valid    (op_valid),
     .op_type     (op_type),
     .op_data     (op_data),
+    .mode_sel    (port_mode_q),
     .op_ready    (op_ready),
     .accept      (accept),
     .leave       (leave),
     .head_valid  (head_valid),
     .head_type   (head_type),
+    .head_sel    (head_sel),
     .head_data   (head_data)
   );
+
+  // mode register, loaded when a mode packet is taken
+  logic accept_mode;
+  logic port_mode_clk;
+
+  assign accept_mode = accept & (op_type == OP_MODE);
+
+  mxu_clock_gate u_port_mode_gate (
+    .clk      (mx_clk),
+    .enable   (accept_mode | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(port_mode_clk)
+  );
+
+  always_ff @(posedge port_mode_clk) begin
+    if (!rst_n)
+      port_mode_q <= 3'b001;
+    else
+      port_mode_q <= op_data[2:0];
+  end
 
   // S1 decode of the head beat
   logic head_operand;
   logic head_seed;
-  logic head_mode;
   logic head_first;
   logic head_last;
 
   assign head_operand = head_valid & ~head_type[2];
   assign head_seed = head_valid & (head_type == OP_SEED);
-  assign head_mode = head_valid & (head_type == OP_MODE);
   assign head_first = head_operand & head_type[0];
   assign head_last = head_operand & head_type[1];
 
@@ -106,24 +128,6 @@ module mxu_strip
       gap_q <= 3'd6;
     else
       gap_q <= gap_q - {2'd0, gap_q != 3'd0};
-  end
-
-  // mode register
-  logic       mode_clk;
-  logic [2:0] mode_q;
-
-  mxu_clock_gate u_mode_gate (
-    .clk      (mx_clk),
-    .enable   ((leave & head_mode) | ~rst_n),
-    .scan_en  (scan_en),
-    .gated_clk(mode_clk)
-  );
-
-  always_ff @(posedge mode_clk) begin
-    if (!rst_n)
-      mode_q <= 3'b001;
-    else
-      mode_q <= head_data[2:0];
   end
 
   // sequencer: operand k of a product goes to bank k mod 3 and is fresh below 3
@@ -166,7 +170,7 @@ module mxu_strip
     ctl_next[CTL_LAST] = head_last;
     ctl_next[CTL_FRESH] = head_operand & (count_now != 2'd3);
     ctl_next[CTL_BANK +: 2] = head_operand ? bank_now : 2'd0;
-    ctl_next[CTL_SEL +: 3] = head_last ? mode_q : 3'd0;
+    ctl_next[CTL_SEL +: 3] = head_last ? head_sel : 3'd0;
   end
 
   // S1 registers
@@ -225,8 +229,8 @@ module mxu_strip
     .mx_rst_n     (mx_rst_n),
     .dn_in        (dn_in),
     .dn_in_tag    (dn_in_tag),
-    .start        (leave & head_last & (mode_q != 3'd0)),
-    .start_sel    (mode_q),
+    .start        (leave & head_last & (head_sel != 3'd0)),
+    .start_sel    (head_sel),
     .drain_pending(drain_pending),
     .drain_done   (drain_done),
     .dr_ready     (dr_ready),
@@ -240,11 +244,9 @@ module mxu_strip
   logic       accept_operand;
   logic       accept_first;
   logic       accept_last;
-  logic       accept_mode;
   logic       accept_reserved;
   logic       accept_restart;
-  logic       port_mode_clk;
-  logic [2:0] port_mode_q;
+  logic       accept_unopened;
   logic       open_q;
   logic       open_next;
   logic [1:0] owed_q;
@@ -253,23 +255,9 @@ module mxu_strip
   assign accept_operand = accept & ~op_type[2];
   assign accept_first = accept_operand & op_type[0];
   assign accept_last = accept_operand & op_type[1];
-  assign accept_mode = accept & (op_type == OP_MODE);
   assign accept_reserved = accept & op_type[2] & op_type[1];
   assign accept_restart = accept_first & open_q;
-
-  mxu_clock_gate u_port_mode_gate (
-    .clk      (mx_clk),
-    .enable   (accept_mode | ~rst_n),
-    .scan_en  (scan_en),
-    .gated_clk(port_mode_clk)
-  );
-
-  always_ff @(posedge port_mode_clk) begin
-    if (!rst_n)
-      port_mode_q <= 3'b001;
-    else
-      port_mode_q <= op_data[2:0];
-  end
+  assign accept_unopened = accept_operand & ~op_type[0] & ~open_q;
 
   // owed counts accepted products whose drain has not been taken
   assign open_next = accept_last ? 1'b0 : (accept_first | open_q);
@@ -285,7 +273,7 @@ module mxu_strip
       open_q <= open_next;
       owed_q <= owed_next;
       st_busy <= open_next | (owed_next != 2'd0);
-      st_error <= st_error | accept_reserved | accept_restart;
+      st_error <= st_error | accept_reserved | accept_restart | accept_unopened;
     end
   end
 

@@ -39,11 +39,6 @@ step reset-x make reset-x
 signoff_step function-mxu signoff/mxu.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step function-mxu_tile signoff/mxu_tile.toml --only lock,design,bench,coverage -j 8
 step st-error-mutants make st-error-mutants
-step metal-sources make metal-sources
-signoff_step function-mxu_metal signoff/mxu_metal.toml --only lock,design,bench,coverage -j 8
-step metal-bench make metal-bench
-step metal-bench-frozen make metal-bench-frozen
-step metal-mutants make metal-mutants
 step tile-place make tile-place
 step tile-equivalence make tile-equivalence
 step floorplan-rules-tile make check-floorplan-tile

@@ -1,9 +1,8 @@
 #!/bin/bash
 # make signoff: every level to GDS with its views, the sign-off command at each level, the
-# project's own checks, then the hand-off; then the same for release 1.5's change in metal on the
-# routed top. A step that fails is reported and the rest still run, so that one call shows every
-# miss; the exit status is 1 if any step failed. SIGNOFF_FLAGS reaches the sign-off command
-# (--record, after a change that moves its figures).
+# project's own checks, then the hand-off. A step that fails is reported and the rest still run,
+# so that one call shows every miss; the exit status is 1 if any step failed. SIGNOFF_FLAGS
+# reaches the sign-off command (--record, after a change that moves its figures).
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-8}
@@ -62,24 +61,6 @@ for target in measure scan-shift reset-x-final m7-filled check-block-lef view-ma
 done
 
 step handoff make --no-print-directory handoff
-
-# release 1.5: the change in metal on release 1.4's routed top, its sign-off, every check of the
-# top on it with the released tile, and its hand-off
-step metal-sources make --no-print-directory metal-sources
-step metal-synth make --no-print-directory metal-synth NUM_CORES="$jobs"
-step metal-layout make --no-print-directory metal-layout NUM_CORES="$jobs"
-step metal-equivalence make --no-print-directory metal-equivalence NUM_CORES="$jobs"
-step metal-equivalence-frozen make --no-print-directory metal-equivalence-frozen NUM_CORES="$jobs"
-step metal-signoff make --no-print-directory metal-signoff NUM_CORES="$jobs" SIGNOFF_FLAGS="${SIGNOFF_FLAGS:-}"
-grep -E '^(FAIL|OPEN|ERROR) |^SIGNOFF|^figures' "$log/metal-signoff.log" | tee -a "$summary"
-if ! grep -q "^SIGNOFF PASS mxu_metal:" "$log/metal-signoff.log"; then
-  failed+=("metal-signoff-verdict")
-  note "FAIL  metal-signoff: the verdict is not SIGNOFF PASS"
-fi
-step metal-timing make --no-print-directory metal-timing NUM_CORES="$jobs"
-step metal-checks make --no-print-directory metal-checks
-grep -E '^(PASS|FAIL) |^ +(PASS|FAIL|spare cells) ' build/metal/checks/summary.txt | sed 's/^/      /' >> "$summary"
-step metal-handoff make --no-print-directory metal-handoff
 
 note "ended $(date -u '+%Y-%m-%d %H:%M UTC')"
 if [ ${#failed[@]} -ne 0 ]; then
