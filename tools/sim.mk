@@ -25,7 +25,14 @@ BENCH_RUNS := \
   test=special,seed=1 \
   test=packets,seed=1 \
   test=packets,seed=2 \
-  test=first_while_open
+  test=first_while_open \
+  test=unopened_after_reset \
+  test=unopened_after_last \
+  test=unopened_while_merging \
+  test=unopened_while_held \
+  test=unopened_after_drain \
+  test=last_unopened \
+  test=error_causes
 BENCH_PERIOD_NS ?= 1.0
 
 comma := ,
