@@ -39,6 +39,7 @@ step reset-x make reset-x
 signoff_step function-mxu signoff/mxu.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step function-mxu_tile signoff/mxu_tile.toml --only lock,design,bench,coverage -j 8
 step st-error-mutants make st-error-mutants
+step unit-mutants make unit-mutants
 step tile-place make tile-place
 step tile-equivalence make tile-equivalence
 step floorplan-rules-tile make check-floorplan-tile
