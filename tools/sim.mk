@@ -82,6 +82,7 @@ bench: $(SIM_BUILD)/verilator/Vmxu_tb
 	done; exit $$status
 
 bench-crosscheck:
+	@mkdir -p $(SIM_BUILD)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  poppy sim $(POPPY_FLAGS) --top mxu_tb -v $(ICG_MODEL) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
