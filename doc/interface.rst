@@ -25,7 +25,7 @@ dr_ready   in    1       the core takes the drain beat offered in this cycle
 st_busy    out   1       a product or a drain is in progress
 st_error   out   1       a beat in error was accepted since reset (see Status)
 scan_en    in    1       scan shift enable, 0 in functional mode
-scan_in    in    6       scan chain inputs
+scan_in    in    6       scan chain inputs, ignored while scan_en is low
 scan_out   out   6       scan chain outputs
 ========== ===== ======= ===============================================================
 
@@ -50,6 +50,8 @@ op_type  beat           effect
 
 An operand beat carries a[i] in ``op_data[16i+15:16i]`` and b[j] in
 ``op_data[16j+143:16j+128]``, for i and j from 0 to 7, as BF16 values.
+At LANES_PER_TILE = 2, b[0] to b[3] are used and b[4] to b[7] are ignored, in
+operand and seed beats.
 
 A seed packet gives lane (i, j) the seed {``op_data[16i+15:16i]``,
 ``op_data[16j+143:16j+128]``}. A zero seed is replaced by ``0x2545F491``.
@@ -74,6 +76,7 @@ maximum   1         0         the column maximum of column n
 sum       2         0         the column sum of column n
 ========= ========= ========= ====================================================
 
+At LANES_PER_TILE = 2, dr_data values 4 to 7 are 0 in every drain beat.
 The values and their rounding are given in the specification (Mortar-MXU
 specification, sections Lane arithmetic and Column results). The drain of a
 product starts no earlier than its own merge and never before every beat of
@@ -84,7 +87,9 @@ Timing at the ports
 
 op_ready is a register. It is low while the unit's two-entry input buffer holds
 two beats, so a sender that sees op_ready high can offer one beat in that
-cycle and have it taken.
+cycle and have it taken. Apart from the edges from the second edge of a reset
+to H + 6 (section Reset), op_ready after an edge is high exactly when the input
+buffer then holds fewer than two beats.
 
 A beat is taken into the input buffer at once and leaves it in order, one a
 cycle, when the intake rule allows. A beat taken at edge A leaves at the
@@ -117,7 +122,8 @@ Status
 st_busy rises after the edge at which a first operand is taken. It falls
 after the edge at which the final drain beat of the product is taken, or, for
 a product that selects no drain, after the edge at which its last operand is
-taken, unless a later product is then open or draining. An operand marked last
+taken, unless a later product is then open or draining. A product of one
+operand (011) with a zero selection leaves st_busy low. An operand marked last
 that is taken while no product is open raises st_busy in the same way when its
 selection names a drain, until its final drain beat is taken. An operand 000
 taken while no product is open does not raise st_busy.
@@ -138,7 +144,7 @@ operand marked first after a last operand                      not set
 
 Releases 1.0 and 1.0.1 did not set st_error for an operand marked first while
 a product is open. Release 1.1 added it. Releases 1.0 to 1.4 did not set
-st_error for an operand not marked first while no product is open. Release 1.5
+st_error for an operand not marked first while no product is open. Release 1.6
 added it.
 
 A product is open at the ports from the edge at which its first operand is
@@ -211,11 +217,15 @@ Reset
 ``mx_rst_n`` is synchronous. It must be held low for at least 16 cycles.
 From the second rising edge at which it is low, op_ready, dr_valid, st_busy
 and st_error are low and stay low for the rest of the reset. No transfer takes
-place at an edge where ``mx_rst_n`` is low.
+place at an edge where ``mx_rst_n`` is low. After the first edge at which
+``mx_rst_n`` is low, every output follows the rules above with no transfer at
+that edge, so a drain beat on offer is still offered.
 
 If H is the first rising edge at which ``mx_rst_n`` is high again, op_ready
 is high by H + 8, once the reset has left the last tile column. The first
-beat may be offered in the cycle in which op_ready is first high. The drain
+beat may be offered in the cycle in which op_ready is first high. A sender may
+withdraw a beat while ``mx_rst_n`` is low. A beat still offered is taken at the
+first edge at which op_ready is high. The drain
 selection is rows only, every generator holds ``0x2545F491``, no product is
 open and no drain is pending. Beats in flight when the reset began are
 dropped and produce no drain beat.
