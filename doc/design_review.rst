@@ -354,7 +354,7 @@ for the review.
      - passes: release 1.5's change in metal routed its 14 nets on M2 to M4
        with 17,294 nets held, and its sign-off found 0 cells added, removed,
        resized or moved and 0 changes in the base layers and on V4 to M9
-       (runs, metal_change.rst)
+       (runs, metal_change.rst; the change runs at 48b0770)
    * - W5
      - The plan's figures were wrong: a cluster takes 6.7 um of row and
        1.8 um2 (not 2.5), sixteen take 29 um2, 1.2% of the tile's cell area
@@ -368,13 +368,13 @@ for the review.
      - ``make measure-spares`` on both routed levels
      - passes: worst reach 15.69 um in the tile and 24.03 um in the strip; the spares take 1.33% of the tile's cell area and 1.40% of the strip's (release 1.4)
 
-Release 1.5 change in metal
----------------------------
+Changes to the function after release 1.4
+-----------------------------------------
 
-Release 1.5 changes the block's function in metal alone on release 1.4. The
-row below records the case that the change answers and the test that covers
-it. It comes from the interface manual's own list of requests that meet, not
-from a further review.
+The rows below record two cases that changed the function after release 1.4
+and the tests that cover them. M1 comes from the interface manual's own list
+of requests that meet and M2 from a failing run of the testbench, not from a
+further review.
 
 .. list-table::
    :header-rows: 1
@@ -392,13 +392,28 @@ from a further review.
        to no open product, and a 010 then drains them, while ``st_error``
        stays low, so the core is not told.
      - medium
-     - From release 1.5 such a beat also sets ``st_error``, with the timing of
-       the other causes. The term is built from one strip spare cluster in
-       metal alone (interface manual, Status; runs, metal_change.rst).
-     - the bench cases of ``make metal-bench`` (after reset, at the edge after
-       a last operand, during the merge, during a held drain, after the drain,
-       a 010 with no product open), which fail on the frozen RTL
-       (``make metal-bench-frozen``); the four hand-written mutants of the term
-       (``make metal-mutants``); the change's sign-off
-       (``signoff/mxu_metal.toml``)
+     - Such a beat also sets ``st_error``, with the timing of the other
+       causes (interface manual, Status). Release 1.5 built the term in metal
+       alone from one strip spare cluster (runs, metal_change.rst); from
+       release 1.6 it is in the RTL.
+     - bench runs ``unopened_after_reset``, ``unopened_after_last``,
+       ``unopened_while_merging``, ``unopened_while_held``,
+       ``unopened_after_drain``, ``last_unopened`` and ``error_causes``; the
+       four hand-written mutants of the term (``make st-error-mutants``)
+     - passes
+   * - M2
+     - A mode packet taken while a last operand waits in S0 for a held drain
+       takes the second place in the input buffer, so op_ready stays low with
+       one beat held until dr_ready rises. With dr_ready high, a mode packet
+       taken during the merge gap leaves S0 at the end of the gap and takes
+       that edge from the next first operand.
+     - medium
+     - A mode packet is consumed at the edge that accepts it and loads the
+       mode register there. Each S0 entry carries the selection in force when
+       its beat was accepted, which a last operand uses for its control word
+       and its drain (specification, Stages).
+     - every bench run, whose model of the input buffer gives mode packets
+       no place (13 of 19 runs failed before the fix); the three hand-written
+       mutants of the selection carried with each beat
+       (``make st-error-mutants``)
      - passes

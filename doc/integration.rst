@@ -9,42 +9,42 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.4 (commit b8514bc), and its hand-off is built
+The current release is 1.6, and its hand-off is built
 from its own commit by ``make signoff`` there, into ``build/handoff``. These
-notes give release 1.4's figures from its release run unless a figure names
-release 1.5.
+notes give release 1.6's figures from its release run unless a figure names
+another release. What changes for the core against release 1.4:
 
-Release 1.5 is made and signed off but not yet released: it is release 1.4
-with one change in metal alone, in which an operand not marked first
-(``op_type`` 000 or 010) that is taken while no product is open sets
-``st_error``, with the timing of the other causes (interface manual, Status).
-``make signoff`` rebuilds release 1.4's levels byte for byte from the same
-commit, writes release 1.4's hand-off into ``build/handoff``, then makes the
-change and writes release 1.5's hand-off into ``build/metal/handoff``. Its
-first clean run gave SIGNOFF PASS at both levels and on the changed top,
-and every project check passed but the comparison of the changed top's
-abstract with release 1.4's, which differed in the order of the supply pins
-alone; that is fixed, and the clean run is to be repeated (run record Release
-1.5). What changes for the core against release 1.4:
+* ``st_error`` has one more cause: an operand not marked first (``op_type``
+  000 or 010) that is taken while no product is open (interface manual,
+  Status).
+* A mode packet is consumed at the edge that takes it and holds no place in
+  the input buffer, so it never holds op_ready low or delays a later beat.
+  In release 1.4 a mode packet waited in the buffer behind a last operand
+  that waited for a held drain, and behind the merge gap. A product still
+  takes the selection in force when its last operand is taken, and every
+  drain beat is as before.
+* The tile is release 1.4's: its DEF, netlist, LEF, Liberty views and
+  parasitics equal a build of b8514bc byte for byte, and its GDS differs
+  only in the time stamps of its library and structure records.
+* The top is synthesized and laid out again from the new RTL, so its
+  netlist, every mask layer and its timing views change. The outline, the
+  pins and their order, the reserved M7 tracks, the supply pins on M8 and
+  M9 and the port budgets are release 1.4's. The block's abstract
+  (``mxu.lef``) equals the one written from release 1.4's top as rebuilt
+  from b8514bc, byte for byte (7,774 lines). Its Liberty views keep every
+  pin, its direction and the pins' order; their timing tables are written
+  again from the new top and its sign-off parasitics and are compared with
+  flat timing at every port (``make block-view-match``).
+* The strip's two scan chains hold 2,193 flip-flops each and both invert
+  (release 1.4: 2,192 and 2,191, the second inverting); the tile-row chains
+  are unchanged (section Scan).
+* Power at TT on the workload run is 108.85 mW for the block (release 1.4:
+  108.90 mW; goal 110.0 mW). The top's setup at SS is +107.4 ps at sign-off
+  (release 1.4: +72.8 ps) and its hold at FF +9.1 ps (+7.6 ps).
 
-* ``st_error`` has one more cause. Nothing else changes at any port or in any
-  register.
-* Only the masks of M1 to M4 and V1 to V3 of the top change. The base layers,
-  V4 and every layer above, the reserved M7 tracks, the supply grid, the
-  pins, their order, the outline and the clock tree are release 1.4's, and so
-  is the whole tile (layout, LEF, views and netlist).
-* The top's netlist connects six spare cells of the strip's cluster
-  ``spare_0_9`` (two NOR2, a NAND2, two inverters and the AOI22) in front of
-  the status register, with six new nets named ``metal_st_error_*``. No cell
-  is added, removed, moved or resized.
-* The block's abstract (``mxu.lef``) is release 1.4's, byte for byte. Its
-  Liberty views keep every pin, its direction and the pins' order; their
-  timing tables are written again from the changed top and its sign-off
-  parasitics and are compared with flat timing at every port
-  (``make block-view-match``).
-* Power at TT on the workload run is 108.90 mW for the block (108.902
-  against release 1.4's 108.901 mW; goal 110.0 mW). The top's setup at SS is
-  +70.7 ps at sign-off (release 1.4: +72.8 ps) and its hold at FF +7.6 ps.
+Release 1.5, a change in metal alone on release 1.4 that added the same
+``st_error`` cause, was signed off but not released. Its scripts run at their
+own commit, 48b0770 (run record Release 1.5).
 
 Block
 -----
@@ -213,27 +213,27 @@ their netlists and parasitics.
      - SIGNOFF PASS
      - PASS
    * - setup at SS, functional
-     - +23.3 ps
-     - +52.3 ps
-     - +23.3 ps
+     - +17.7 ps
+     - +107.4 ps
+     - +17.7 ps
    * - hold at SS, functional
-     - +25.9 ps
-     - +20.9 ps
-     - +18.4 ps
+     - +25.3 ps
+     - +19.2 ps
+     - +12.3 ps
    * - hold at FF, functional
-     - +8.9 ps
-     - +9.2 ps
-     - +8.9 ps
+     - +8.4 ps
+     - +9.1 ps
+     - +8.4 ps
    * - setup at SS, shift
-     - +86.3 ps (outputs, 285 ps as in functional mode)
-     - +6,398 ps
+     - +82.8 ps (outputs, 285 ps as in functional mode)
+     - +6,403 ps
      - not timed
 
 On the 48 neighbour pairs alone (tile to tile, strip to tile, tile to strip
-and the scan turns) the flat timing gives +316.0 ps of setup at SS, +18.4 ps
-of hold at SS and +18.6 ps of hold at FF. The top's worst setup path runs from
-``op_type[1]`` at its 450 ps input budget into the operation port's clock
-gate. Release 1.2's worst, ``scan_in[2]`` into tile (2, 0)'s ``scan_in_e``,
+and the scan turns) the flat timing gives +330.6 ps of setup at SS, +12.3 ps
+of hold at SS and +20.3 ps of hold at FF. The top's worst setup path runs from
+``mx_rst_n`` at its 450 ps input budget into the ``st_busy`` register.
+Release 1.2's worst, ``scan_in[2]`` into tile (2, 0)'s ``scan_in_e``,
 reads +147.9 ps at the functional ``scan_in`` budget of 250 ps.
 
 Clock
@@ -248,7 +248,7 @@ The block's tree starts at the ``mx_clk`` pin. An H-tree runs to the sixteen
 tile clock pins, each tile has its own tree, and the strip's registers hang on
 a branch matched to the tile pin arrival plus the tile's insertion delay. No
 clock wire of the block is on M7. Figures are measured flat on the routed
-block, over all 44,191 flip-flops, with sign-off's parasitics. The 544 spare
+block, over all 44,194 flip-flops, with sign-off's parasitics. The 544 spare
 flip-flops are left out, because they take no clock edge in functional mode.
 
 .. list-table::
@@ -260,32 +260,32 @@ flip-flops are left out, because they take no clock edge in functional mode.
      - FF
      - limit
    * - insertion delay, mean (least to most)
-     - 403.3 (388.4 to 433.5)
-     - 248.1 (234.9 to 257.7)
+     - 406.5 (391.5 to 443.0)
+     - 250.7 (237.4 to 262.2)
      - about 500 at SS planned
    * - skew over every flip-flop of the tiles and the strip
-     - 45.1
-     - 22.8
+     - 51.5
+     - 24.8
      - 100
    * - skew inside a tile, worst tile
      - 15.4
      - 10.1
      - 30
    * - skew between the sixteen tile clock pins
-     - 3.8
      - 3.2
+     - 2.9
      - 20
    * - strip flip-flops outside the array's arrivals
-     - 19.1
-     - 4.5
+     - 27.1
+     - 4.7
      - 50
    * - port registers off the mean arrival at the top's registers
        (sign-off)
-     - 11.9, the worst of sign-off's corners
-     - 11.9
+     - 11.8, the worst of sign-off's corners
+     - 11.8
      - 50
 
-The clock slew at every register clock pin is at most 32.5 ps at TT in the
+The clock slew at every register clock pin is at most 33.7 ps at TT in the
 top and 38.4 ps in the tile, against sign-off's limit of 60 ps. The strip's
 branch is matched to the array once the tree is built and again after setup
 repair, which resizes the strip's clock gates. Both levels'
@@ -296,7 +296,7 @@ Port budgets
 ------------
 
 The budgets count from the mean clock arrival at the top level's flip-flops,
-which are the strip's 4,351. The tiles enter the top's sign-off as blocks and
+which are the strip's 4,354. The tiles enter the top's sign-off as blocks and
 are left out of that mean. Every input is driven by a BUFx4 cell and every
 output drives 5 fF.
 
@@ -406,16 +406,17 @@ chain in              out              flip-flops  route
 1     ``scan_in[1]``  ``scan_out[1]``  10,088      tile row 1, east then back west
 2     ``scan_in[2]``  ``scan_out[2]``  10,088      tile row 2, east then back west
 3     ``scan_in[3]``  ``scan_out[3]``  10,088      tile row 3, east then back west
-4     ``scan_in[4]``  ``scan_out[4]``  2,192       strip, the last 16 spares
-5     ``scan_in[5]``  ``scan_out[5]``  2,191       strip, the last 16 spares, output
+4     ``scan_in[4]``  ``scan_out[4]``  2,193       strip, the last 16 spares, output
+                                                   inverted
+5     ``scan_in[5]``  ``scan_out[5]``  2,193       strip, the last 16 spares, output
                                                    inverted
 ===== =============== ================ =========== ====================================
 
 The lengths are counted in the final netlists through the chains' buffers and
-inverters, and sum to 44,735 (44,191 before the spare flip-flops). Chain 5
-inverts, so ``scan_out[5]`` shows the complement of the bit shifted in at
-``scan_in[5]`` 2,191 cycles earlier. The
-other five chains do not invert.
+inverters, and sum to 44,738 (44,194 before the spare flip-flops). Chains 4
+and 5 invert, so ``scan_out[4]`` and ``scan_out[5]`` show the complement of
+the bit shifted in 2,193 cycles earlier. The four chains of the tile rows do
+not invert.
 
 Shift runs with ``scan_en`` high and ``mx_clk`` at 10 ns. ``scan_en`` also
 opens every clock gate. It must be held low in functional mode. Sign-off holds
@@ -453,16 +454,16 @@ the two levels add. Sign-off gives each drop as a share of 0.7 V.
      - VSS
    * - tile, at its 66 via-stack points a rail
      - 1.0%
-     - 0.229% (1.60 mV)
-     - 0.236% (1.65 mV)
+     - 0.232% (1.62 mV)
+     - 0.281% (1.97 mV)
    * - top, at the 48 bumps a rail, five points a bump
      - 2.0%
-     - 0.892% (6.24 mV)
-     - 0.959% (6.71 mV)
+     - 0.872% (6.10 mV)
+     - 0.970% (6.79 mV)
    * - block, both levels added
      - 3%
-     - 1.12%
-     - 1.20%
+     - 1.10%
+     - 1.25%
 
 Reserved M7 tracks
 ------------------
@@ -483,8 +484,8 @@ section Reserved M7 tracks). The coupling to these wires counts twice for
 setup and not at all for hold. Each of the 2,000 worst paths of a check then
 loses the largest movement of its own clock pins under the wires, and the
 paths beyond them lose twice the largest movement of any clock pin. Port paths
-are included, with their budgets held fixed. In release 1.4's run the
-wires add 3,336.7 fF of coupling to 3,601 data nets and 36.2 fF to 159 clock
+are included, with their budgets held fixed. In release 1.6's run the
+wires add 3,355.2 fF of coupling to 3,485 data nets and 37.2 fF to 145 clock
 nets of the top, and 120.6 fF to 2,094 data nets and 5.5 fF to 53 clock nets
 of the tile.
 
@@ -500,24 +501,24 @@ of the tile.
    * - setup at SS
      - +15.7 ps
      - +15.8 ps
-     - +8.3 ps (+15.8 ps less 7.5 ps), inside the column path's running
+     - +7.1 ps (+15.8 ps less 8.7 ps), inside the column path's running
        adder of ``u_tile_3_1``
      - pass
    * - hold at SS
-     - +18.0 ps
-     - +15.6 ps
-     - +10.5 ps (+15.6 ps less 5.0 ps), from ``u_tile_0_0``'s ``dn_out``
+     - +12.6 ps
+     - +15.4 ps
+     - +8.6 ps (+15.4 ps less 6.9 ps), from ``u_tile_0_0``'s ``dn_out``
        to the strip's drain buffer
      - pass
    * - hold at FF
-     - +8.0 ps
-     - +7.5 ps
-     - +2.4 ps (+7.5 ps less 5.1 ps), from the strip's operation port to
-       its S1 register
+     - +8.1 ps
+     - +8.5 ps
+     - +0.6 ps (+11.3 ps less 10.7 ps), the scan link from one bit of the
+       strip's S1 register to the next
      - pass
 
-The paths beyond the 2,000 listed keep +29.2 ps of setup at SS, +16.7 ps of
-hold at SS and +2.7 ps of hold at FF (release 1.4's layouts). Port paths take their budgets from the
+The paths beyond the 2,000 listed keep +28.0 ps of setup at SS, +15.2 ps of
+hold at SS and +1.1 ps of hold at FF (release 1.6's layouts). Port paths take their budgets from the
 strip's register nearest the strip's mean clock arrival, as sign-off does. The
 clock movement is a bound, and it is pessimistic where the launch and capture
 clocks share part of the tree, since one L2 wire cannot be in two states under
@@ -556,7 +557,8 @@ slack above flat slack) and at most 40 ps pessimistic. The pessimistic side is
 largest on the scan turn at the east margin, where both registers lie in one
 tile and a Liberty cell cannot credit the clock path that they share inside
 it. Between tiles the views read pessimistic by up to about 20 ps for setup.
-Release 1.4's views give these differences, Liberty slack less flat slack:
+Release 1.6's views, on its top, give these differences, Liberty slack less
+flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -569,36 +571,39 @@ Release 1.4's views give these differences, Liberty slack less flat slack:
      - verdict
    * - setup at SS
      - -10.1 to -2.2 ps
-     - -4.1 to +3.2 ps
+     - -4.2 to -1.7 ps
      - -21.8 ps
      - pass
    * - setup at TT
      - -6.4 to -1.1 ps
-     - -2.7 to +1.9 ps
+     - -2.8 to -1.5 ps
      - -14.7 ps
      - pass
    * - setup at FF
      - -4.5 to -0.5 ps
-     - -1.9 to +1.3 ps
+     - -1.9 to -1.1 ps
      - -10.6 ps
      - pass
    * - hold at SS
      - +0.6 to +1.2 ps
-     - -1.4 to +3.0 ps
+     - -1.4 to +7.7 ps
      - -9.5 ps
      - pass
    * - hold at TT
      - +0.9 to +1.0 ps
-     - -1.0 to +2.6 ps
+     - -1.0 to +2.9 ps
      - -6.5 ps
      - pass
    * - hold at FF
      - +0.5 to +2.3 ps
-     - -0.3 to +1.9 ps
+     - -0.3 to +4.0 ps
      - -5.1 ps
      - pass
 
-The views read at most 3.2 ps optimistic. For setup at SS they read the scan
+The views read at most 7.7 ps optimistic, on the hold of tile (2, 0)'s drain
+outputs into the strip at SS (release 1.4's top: 3.2 ps). The tile and its
+views are the same in both releases, so the change comes from the new top's
+layout around those outputs. For setup at SS they read the scan
 turns 21.8 ps pessimistic, which gives the core less slack than the layout
 has, never more. From release 1.4 the scan turn is launched by a spare
 flip-flop, the last of each tile's ``e`` chain. The views are written with
@@ -646,15 +651,15 @@ The change's sign-off compares the result with the released layout under
 [frozen], with ``base_layers`` kept and M5 and above listed as layers that
 may not change.
 
-Release 1.5 is the first change made by this method (``flow/metal``, run
-record Release 1.5). It routed its 14 nets on M2 to M4 with the other 17,294
-nets held, and its sign-off found no cell added, removed, resized or moved and
-no change in the base layers or on V4 to M9. It used six cells of the strip's
-cluster ``spare_0_9``. Left for later changes are that cluster's second NAND2,
-its OAI22, XOR2, BUFx4, clock gate and two flip-flops, the other fifteen
-strip clusters whole, and all sixteen clusters of every tile. A spare
-clock gate's enable is held high for the timer only while it stays on its
-cluster's TIELO net, so a gate that a change uses is timed as built.
+Release 1.5 was the first change made by this method (``flow/metal``, run
+record Release 1.5, at commit 48b0770). It routed its 14 nets on M2 to M4
+with the other 17,294 nets held, and its sign-off found no cell added,
+removed, resized or moved and no change in the base layers or on V4 to M9.
+Release 1.6 builds the same term in the RTL, so no spare cell of either level
+is used: all sixteen clusters of every tile and of the strip are left for
+later changes. A spare clock gate's enable is held high for the timer only
+while it stays on its cluster's TIELO net, so a gate that a change uses is
+timed as built.
 
 Block views
 -----------
@@ -679,7 +684,7 @@ at most 15 ps pessimistic. They are written from sign-off's parasitics, the
 ones that the hand-off carries, after the top's sign-off run. Written from the
 layout tool's own extraction, as up to release 1.2's first run, they read
 12.4 ps optimistic at SS on ``dr_data[61]``, because the two extractions alone
-moved the flat port slacks by -9.5 to +8.1 ps. Release 1.4's run gave:
+moved the flat port slacks by -9.5 to +8.1 ps. Release 1.6's run gave:
 
 .. list-table::
    :header-rows: 1
@@ -691,19 +696,19 @@ moved the flat port slacks by -9.5 to +8.1 ps. Release 1.4's run gave:
      - verdict
    * - SS
      - +4.4 ps, earliest clock to ``scan_out[3]``
-     - -6.2 ps, latest clock to ``scan_out[3]``
+     - -6.1 ps, latest clock to ``scan_out[3]``
      - pass
    * - TT
-     - +3.2 ps, earliest clock to ``scan_out[3]``
-     - -4.1 ps, latest clock to ``scan_out[3]``
+     - +3.1 ps, earliest clock to ``scan_out[3]``
+     - -3.9 ps, latest clock to ``scan_out[3]``
      - pass
    * - FF
-     - +1.7 ps, earliest clock to ``scan_out[1]``
+     - +1.8 ps, earliest clock to ``scan_out[2]``
      - -2.4 ps, latest clock to ``scan_out[3]``
      - pass
 
-At SS every input reads within -0.3 ps of flat timing on hold and within
--3.2 ps on setup. The worst ports are now the scan outputs of the tile rows,
+At SS every input reads within -0.2 ps of flat timing on hold and within
+-2.6 ps on setup. The worst ports are now the scan outputs of the tile rows,
 which the last spare flip-flop of tile column 0's ``w`` chain drives.
 
 On 93bf0b4's layouts the setup of ``op_data[0]`` read 16.7 ps pessimistic
@@ -734,7 +739,7 @@ Shift mode gives the same figures at each corner. A view with one arc moved by
 with a port's arcs removed each fail the check.
 
 The views' own session, in ``build/top/views``, reports a worst hold slack of
-+7.6 ps at FF in release 1.4's run, equal to sign-off's (release 1.2: +7.3 ps
++9.1 ps at FF in release 1.6's run, equal to sign-off's (release 1.2: +7.3 ps
 against +9.0 ps). That figure is of the session, not of the view. The session reads no driving cell, which cost 2.1 ps on the worst input
 path in release 1.1. Since release 1.2's final run it reads sign-off's
 parasitics before its constraints, so its reference flip-flop for the port
@@ -744,9 +749,9 @@ the budgets, and the comparison above times the views themselves.
 Known limits and open items
 ---------------------------
 
-Release 1.4 is the current release: one ``make signoff`` from a
-clean clone of 080971b passed every step, ``signoff run --release`` passed on
-both levels, and b8514bc adds the figures that run recorded. The
+Release 1.6 is the current release: one ``make signoff`` from a
+clean clone of a110e4e passed every step, ``signoff run --release`` passed on
+both levels, and the release commit adds the figures that run recorded. The
 release record in the project's runs gives the verdict lines of each release
 build.
 
@@ -757,23 +762,26 @@ build.
    * - item
      - status
    * - timing with the reserved M7 tracks filled
-     - Passes on release 1.4's layouts (setup at SS +8.3 ps, hold at FF +2.4 ps after the clock movement). The bound on the clock movement is
-       pessimistic where launch and capture share part of the tree.
+     - Passes on release 1.6's layouts (setup at SS +7.1 ps, hold at FF
+       +0.6 ps after the clock movement, on a scan link of the strip's S1
+       register). The bound on the clock movement is pessimistic where launch
+       and capture share part of the tree.
    * - L2 wires over the block
      - All 1,631 reserved tracks route in detail over the abstract. The trial
        routes no chip net beside them, does not take the wires up to M8, and
        runs the global step without capacity limits.
    * - block Liberty views
      - Written from sign-off's parasitics, with gate inputs on one net timed
-       one at a time; at most 4.4 ps optimistic and 6.2 ps pessimistic in
-       release 1.4's run.
+       one at a time; at most 4.4 ps optimistic and 6.1 ps pessimistic in
+       release 1.6's run.
    * - tile Liberty views
-     - The views read up to 31.8 ps pessimistic on the four scan turns, within
-       the 40 ps allowed.
+     - The views read up to 21.8 ps pessimistic on the four scan turns, within
+       the 40 ps allowed, and up to 7.7 ps optimistic on the hold of tile
+       (2, 0)'s drain outputs into the strip at SS, within the 10 ps allowed.
    * - constraints
      - The hand-off files name their reference flip-flop, one file a mode
        and corner, and source nothing. Every endpoint's slack matches
-       sign-off's within 0.01 ps in release 1.4's run. Every mode's
+       sign-off's within 0.01 ps in release 1.6's run. Every mode's
        constraints hold a spare clock gate's enable at 1 for the timer while
        it is on its cluster's TIELO net, and the timer warns that the value
        differs from the tie cell's.
@@ -795,7 +803,7 @@ build.
      - Not checked, because the kit has no antenna rules.
    * - equivalence
      - Compared with ``scan_en`` at 0 and without the scan outputs, which the
-       scan shift simulation covers. In the tile, 24 of 7,775 compare points
+       scan shift simulation covers. In the tile, 20 of 7,775 compare points
        of the multiplier rest on 20,000 random cycles instead of a proof.
    * - IR drop
      - Static only, with ideal supplies at the feed points and the current of
@@ -805,6 +813,7 @@ build.
      - The top's last hold repair works to 10 ps past zero, and each strip
        register whose hold the reserved M7 tracks shorten gets its own loss
        on top, from timing of the routed top with and without those tracks
-       filled. In release 1.4's run the worst hold at FF at sign-off was
-       +7.6 ps, and the strip's hold cells take 3.21% of its cell area
-       (4.24% in release 1.3, 7.57% in release 1.2), all of them LVT.
+       filled. In release 1.6's run the worst hold at FF at sign-off was
+       +9.1 ps, and the strip's hold cells take 4.72% of its cell area
+       (3.21% in release 1.4, 4.24% in release 1.3, 7.57% in release 1.2),
+       all of them LVT.

@@ -12,10 +12,10 @@ rows, the column maxima and the column sums, as the mode register selects.
 The block is hardened on ASAP7 at 1.0 GHz (1.000 ns) at the SS corner (0.63 V,
 100 C). Release 1.2 is the same block closed at 900 MHz (1.111 ns), and
 release 1.3 replaces it without change at the ports or in the outline.
-Release 1.5 adds one cause of ``st_error`` in metal alone. It is a 4x4 array
-of one hardened tile, ``mxu_tile``, and a control
-strip, ``mxu_strip``, which is placed as standard cells of the top level,
-``mxu``, along the west edge and carries every port.
+Release 1.6 adds one cause of ``st_error`` and consumes mode packets as they
+are accepted. It is a 4x4 array of one hardened tile, ``mxu_tile``, and a
+control strip, ``mxu_strip``, which is placed as standard cells of the top
+level, ``mxu``, along the west edge and carries every port.
 
 Number formats
 --------------
@@ -132,7 +132,7 @@ content, because the sequencer then takes bank 0 as written and neither the
 banks nor the record of the banks written is reset, and the drain of such a
 product returns unknown data. In both cases the strip's status register sets
 ``st_error`` at the edge that accepts such an operand, as it does for a
-reserved beat. Releases 1.0 to 1.4 did not set ``st_error`` here. Release 1.5
+reserved beat. Releases 1.0 to 1.4 did not set ``st_error`` here. Release 1.6
 added it.
 
 An operand marked first that is accepted while a product is open (its first
@@ -185,14 +185,18 @@ no parameter override.
 Stages
 ~~~~~~
 
-Times are counted in rising edges of ``mx_clk``. A beat accepted at edge A
-is held in S0 and normally leaves it at edge A + 1.
+Times are counted in rising edges of ``mx_clk``. An operand or seed beat
+accepted at edge A is held in S0 and normally leaves it at edge A + 1. A mode
+packet is consumed at the edge that accepts it and loads the mode register
+there. Each S0 entry keeps the drain selection that was in force when its beat
+was accepted, and a last operand carries that selection on.
 
 ====== ================================ ==============================================
 stage  where                            content
 ====== ================================ ==============================================
-S0     strip, at the pins               port register with a two-entry skid buffer
-S1     strip                            decode, mode register, sequencer, intake rule
+S0     strip, at the pins               port register with a two-entry skid buffer,
+                                        mode register
+S1     strip                            decode, sequencer, intake rule
 S2     strip, beside each tile row      row staging of the A pair, B and control
 T0     tile (R, C), C cycles after C=0  control input registers, forward registers
                                         that also feed the lanes
@@ -776,11 +780,11 @@ loop was tried and gave no setup at sign-off once synthesis mapped in LVT
 (run record Speed grade at 1.0 GHz). Release 1.2's database is rebuilt from
 its own commit, 4abc060. Release 1.4 keeps the same RTL and adds the spare
 cells of section Spare cells in the layout alone; release 1.3's database is
-rebuilt from its own commit, 502578f. Release 1.5 is a change in metal alone
+rebuilt from its own commit, 502578f. Release 1.5 was a change in metal alone
 on release 1.4's routed top, in which an operand not marked first that is
 accepted while no product is open sets ``st_error`` (section Banks and merge).
-Its RTL, model and testbench changes are patches that the build applies to a
-copy, so rtl/, model/ and tb/ stay release 1.4's and release 1.4's levels are
-rebuilt from the same commit before the change is made on them. The change
-takes six cells of one strip spare cluster and moves M1 to M4 and V1 to V3
-only (run record Release 1.5).
+It was signed off and not released, and its patches and scripts run at their
+own commit, 48b0770 (run record Release 1.5). Release 1.6 puts that term into
+the RTL, consumes a mode packet at the edge that accepts it (section Stages),
+and builds both levels from that RTL. Release 1.4's database is rebuilt from
+its own commit, b8514bc.

@@ -406,3 +406,14 @@ markers that stock blocks also show.
      - 0
      - 2,508.9 (tile), 2,389.7 (top), 2,389.7 (changed top)
      - release.rst, metal_change.rst
+   * - release 1.6: make signoff from a clean clone, sign-off recording, then --release at both levels; mode packets consumed when taken, the st_error term in the RTL, top laid out again
+     - a110e4e
+     - tile, top
+     - GDS, hand-off
+     - +17.7 (tile), +107.4 (top)
+     - 0
+     - +8.4, +9.1
+     - 0, 12
+     - 0
+     - 2,508.9 (tile), 2,398.2 (top)
+     - release.rst, mode_packets.rst

@@ -9,6 +9,10 @@ patches in ``eco/`` that make applies to a copy (``make metal-sources``), and
 the layout change is ``flow/metal/change.tcl`` on release 1.4's routed top as
 make rebuilds it (``make metal-layout``).
 
+Release 1.5 was signed off and not released. Release 1.6 builds the same
+term in the RTL (run record Release 1.6: mode packets consumed when taken),
+and the make targets named here run at commit 48b0770.
+
 Equation and gate mapping
 -------------------------
 

@@ -1,11 +1,97 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4 with the strip's input buffer fixed and release
+1.5's ``st_error`` term in the RTL (runs/mode_packets.rst); the top is laid
+out again and the tile is unchanged. A clean clone of a110e4e, with an empty
+build folder and the locked limits beside it, ran ``make signoff`` once at
+8 threads with ``SIGNOFF_FLAGS=--record``. Every step passed::
+
+    commit a110e4e17d21d607880a10f2f877babfa9abe2a0, 8 threads, started 2026-12-26 09:59 UTC
+    PASS  tile-layout  71 s
+    PASS  top-layout  197 s
+    PASS  signoff-mxu_tile  470 s
+    SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  signoff-mxu  1736 s
+    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  block-views  6 s
+    PASS  spare-power  119 s
+    PASS  measure  885 s
+    PASS  scan-shift  5 s
+    PASS  reset-x-final  1 s
+    PASS  m7-filled  1119 s
+    PASS  check-block-lef  2 s
+    PASS  view-match  608 s
+    PASS  block-view-match  793 s
+    PASS  handoff-sdc-check  102 s
+    PASS  l2-trial  1 s
+    PASS  handoff  0 s
+    ended 2026-12-26 11:40 UTC
+    every step passed
+
+``signoff run --release`` ran on the tile as soon as the tile's sign-off step
+had recorded, beside the top's sign-off and a CI run, and on the top as soon
+as the top's step had recorded, beside ``make signoff``'s own checks::
+
+    signoff run signoff/mxu_tile.toml --release   (about 11 minutes)
+    SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/mxu.toml --release        (about 25 minutes)
+    SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed, 16 of 16 at each level. The release commit
+carries that runs/signoff.csv. It differs from a110e4e also in documents, in
+``make unit-mutants`` with its mutant (run by CI, outside the layouts and
+sign-off), and in the simulator's ``bench-crosscheck`` target, which now
+makes its own folder; none of them is an input of a layout or of sign-off.
+
+Sign-off's figures of the release run, against release 1.4's:
+
+================================ ============ ============ ============
+figure                           ``mxu_tile`` ``mxu``      ``mxu``, 1.4
+================================ ============ ============ ============
+power at TT, workload (mW)       6.412        108.85       108.90
+setup at SS                      +17.7 ps     +107.4 ps    +72.8 ps
+hold at FF                       +8.4 ps      +9.1 ps      +7.6 ps
+IR drop, worst rail              0.28%        0.97%        0.97%
+clock slew at TT, worst pin      38.4 ps      33.7 ps      32.5 ps
+synthesized cells                15,585       7,968        7,959
+cell area (um2)                  2,508.9      2,398.2      2,389.7
+wire length (um)                 86,803       168,475      167,949
+timed endpoints                  10,742       26,870       26,860
+mutants, all and control         29/30, 17/20 28/30, 19/20 29/30, 19/20
+================================ ============ ============ ============
+
+The top's draw left one survivor that release 1.4's did not draw: mutant 6,
+the multiplier's infinity flag gated by NaN instead of its inverse, in one
+lane of tile (0, 0). The same change made in the module is caught by the
+accumulate adder's unit bench, whose check of the multiplier's product words
+finds product 83 wrong (``make unit-mutants``, run by CI). Survivors 2 and
+109 are release 1.4's.
+
+The bad-input runs of the project's checks on this run's layouts, after
+``make signoff`` had ended::
+
+    PASS measure-tests           (13 bad inputs caught, six of them of the spare-cell measurement)
+    PASS check-block-lef-tests
+    PASS l2-trial-tests
+    PASS view-match-tests
+    PASS block-view-match-tests
+    PASS handoff-sdc-tests
+    PASS m7-filled-tests
+
+Each caught its bad input. The release 1.5 bad-input runs of the changed top
+(``metal-checks-tests``) and its rtl check against the frozen RTL belong to
+48b0770 and were not run.
+
 Release 1.5, first run
 ----------------------
 
 Release 1.5 is release 1.4 with the change in metal of runs/metal_change.rst.
-A clean clone of 3bf1b57, with an empty build folder and the locked limits
+It was signed off and not released; its clean run from the fixed commit was
+never made, and release 1.6 builds its term in the RTL. A clean clone of 3bf1b57, with an empty build folder and the locked limits
 beside it, ran ``make signoff`` once at 8 threads with
 ``SIGNOFF_FLAGS=--record``. It rebuilt release 1.4's levels (both DEFs byte
 for byte those of release 1.4's run), signed them off, ran every project

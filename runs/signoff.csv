@@ -1,18 +1,18 @@
 name,figure,value
 mxu,bench_column_latency_cycles,25
 mxu,bench_products_per_cycle,60.87
-mxu,cell_area_um2,2389.73
+mxu,cell_area_um2,2398.18
 mxu,core_area_um2,89353.3
 mxu,die_area_um2,89353.3
 mxu,excepted_endpoints,0
 mxu,exceptions,4
-mxu,hold_slack_ns,0.007637
+mxu,hold_slack_ns,0.009077
 mxu,period_ns,1
-mxu,power_mw,108.901
-mxu,setup_slack_ns,0.072835
-mxu,synth_cells,7959
-mxu,timed_endpoints,26860
-mxu,wire_length_um,167949
+mxu,power_mw,108.854
+mxu,setup_slack_ns,0.10742
+mxu,synth_cells,7968
+mxu,timed_endpoints,26870
+mxu,wire_length_um,168475
 mxu_metal,bench_column_latency_cycles,25
 mxu_metal,bench_products_per_cycle,60.87
 mxu_metal,cell_area_um2,2389.73
