@@ -9,7 +9,7 @@ places the block with its west edge facing the vector unit and reads the
 hand-off of its release as given. The ports' function is specified in the
 interface manual (Mortar-MXU interface).
 
-The current release is 1.6, and its hand-off is built
+The current release is 1.6 (commit 5b5cba8), and its hand-off is built
 from its own commit by ``make signoff`` there, into ``build/handoff``. These
 notes give release 1.6's figures from its release run unless a figure names
 another release. What changes for the core against release 1.4:
@@ -751,7 +751,7 @@ Known limits and open items
 
 Release 1.6 is the current release: one ``make signoff`` from a
 clean clone of a110e4e passed every step, ``signoff run --release`` passed on
-both levels, and the release commit adds the figures that run recorded. The
+both levels, and 5b5cba8 adds the figures that run recorded. The
 release record in the project's runs gives the verdict lines of each release
 build.
 

@@ -8,7 +8,7 @@ maxima and column sums. It is hardened on ASAP7 at 1.0 GHz (1.000 ns at SS,
 0.63 V, 100 C) as a 4x4 array of one hardened tile, `mxu_tile`, and a control
 strip along the west edge that carries every port.
 
-The current release is 1.6. It is release 1.4's block
+The current release is 1.6 (commit 5b5cba8). It is release 1.4's block
 with two changes in the strip's logic. An operand not marked first
 (`op_type` 000 or 010) that is taken while no product is open also sets
 `st_error`, and a mode packet is consumed at the edge that takes it, so it
@@ -16,13 +16,14 @@ holds no place in the input buffer and never delays a later beat
 (doc/interface.rst, Status and Timing at the ports; runs/mode_packets.rst).
 The tile equals a build of release 1.4 (b8514bc) byte for byte, but for the
 time stamps in its GDS. The top is synthesized and laid out again from the
-new RTL with the same outline, pins, pin order, layers,
-reserved M7 tracks, clock, port budgets and targets. A clean clone of
-a110e4e, with an empty build folder and the locked limits beside it, ran
-`make signoff` once with every step passing and SIGNOFF PASS at both
-levels, and `signoff run --release` passed on both levels; the release
-commit adds the runs/signoff.csv that this run recorded and the documents
-(runs/release.rst).
+new RTL with the same outline, pins, pin order, layers, reserved M7 tracks,
+clock, port budgets and targets. A clean clone of a110e4e, with an empty
+build folder and the locked limits beside it, ran `make signoff` once with
+every step passing and SIGNOFF PASS at both levels, and
+`signoff run --release` passed on both levels. 5b5cba8 adds the runs/signoff.csv that
+this run recorded and the documents, and differs from a110e4e otherwise
+only in checks and targets that no layout or sign-off reads
+(runs/release.rst). The commits after it change documents only.
 
 Release 1.5 was release 1.4 with the same `st_error` cause made in metal
 alone from strip spare cells. It was signed off and not released. Its
