@@ -406,7 +406,9 @@ further review.
        takes the second place in the input buffer, so op_ready stays low with
        one beat held until dr_ready rises. With dr_ready high, a mode packet
        taken during the merge gap leaves S0 at the end of the gap and takes
-       that edge from the next first operand.
+       that edge from the next first operand (eight 8x8x192 products with a
+       packet before each took 1,622 cycles instead of 1,615 on a scratch
+       copy of the bench).
      - medium
      - A mode packet is consumed at the edge that accepts it and loads the
        mode register there. Each S0 entry carries the selection in force when

@@ -126,9 +126,21 @@ less 10.7 ps of clock movement). Both pass. The tile's views read their
 largest optimism on the hold of tile (2, 0)'s drain outputs into the strip
 at SS, within the 10 ps allowed.
 
-Not run
--------
+Throughput with mode packets
+----------------------------
 
-The throughput cost of mode packets in the old RTL (a workload with a mode
-packet before each product) was not measured here; the bench's workload run
-has no mode packets and gives 60.87 products a cycle on both RTLs.
+The bench's workload run sends one mode packet before eight 8x8x192
+products. A scratch copy of the bench, not kept in the project, sent a mode
+packet (selection 111) before each product as well, on the old RTL (release
+1.4's with release 1.5's patch) with its
+own bench of 48b0770 and on the new RTL with the locked bench:
+
+============================ ============= ==============
+workload                     old RTL       release 1.6
+============================ ============= ==============
+one mode packet              1,615 cycles  1,615 cycles
+a mode packet each product   1,622 cycles  1,615 cycles
+============================ ============= ==============
+
+On the old RTL each packet taken during a merge gap took one edge from the
+next product's first operand; on the new RTL the packets cost nothing.
