@@ -132,8 +132,8 @@ Throughput with mode packets
 The bench's workload run sends one mode packet before eight 8x8x192
 products. A scratch copy of the bench, not kept in the project, sent a mode
 packet (selection 111) before each product as well, on the old RTL (release
-1.4's with release 1.5's patch) with its
-own bench of 48b0770 and on the new RTL with the locked bench:
+1.4's with release 1.5's patch) with its own bench of 48b0770 and on the new
+RTL with the locked bench:
 
 ============================ ============= ==============
 workload                     old RTL       release 1.6
